@@ -173,6 +173,10 @@ module l1d_tap (
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_request <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      // Test-Logic-Reset clears the request as trst_n does, so that a TAP
+      // reset by TMS alone leaves it known (design review R22).
+      bist_start_request <= 1'b0;
     end else if (instruction == BIST_START && state == CAPTURE_DR) begin
       bist_start_request <= 1'b0;
     end else if (instruction == BIST_START && state == UPDATE_DR) begin

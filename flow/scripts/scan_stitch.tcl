@@ -207,9 +207,6 @@ proc shorten_chain {order} {
 }
 
 set test_mode_net [[$block findBTerm test_mode] getNet]
-set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
-set high_net [odb::dbNet_create $block scan_lockup_high]
-[$tie findITerm L_HI] connect $high_net
 
 # Chains of equal length along the serpentine
 set total [llength $flops]
@@ -249,7 +246,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [$block findNet $previous_clock]
+      # Each latch has a tie cell of its own beside it: one tie for all of
+      # them drove 291 pins across the die with a slew of 8.6 ns (run r13).
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_${chain}_${latches}_tie"]
+      set high_net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_high"]
+      [$tie findITerm L_HI] connect $high_net
       [$latch findITerm RESET_B] connect $high_net
+      $tie setLocation {*}[$previous_inst getLocation]
+      $tie setPlacementStatus PLACED
       [$latch findITerm Q] connect $latch_net
       $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
@@ -286,6 +290,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $gate setPlacementStatus PLACED
   utl::info FLW 951 "Chain $chain: [llength $members] flops."
 }
-$tie setLocation {*}[[lindex $flops 0 3] getLocation]
-$tie setPlacementStatus PLACED
 utl::info FLW 952 "$total scan flops in $chains chains with $latches lockup latches."
