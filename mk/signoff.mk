@@ -2,7 +2,9 @@
 
 SIGNOFF_LOG = $(BUILD)/signoff/run.log
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS = scan-check scan-shift netsim-xcheck netsim-svf \
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the check 'record' reads
+SIGNOFF_ARGS ?=
+OWN_CHECKS = scan-check scan-shift netsim-xcheck netsim-xcheck-tms netsim-svf \
   phys-clock phys-slew phys-holdarea phys-tm2 phys-util
 SELF_TESTS = scan-selftest netsim-selftest phys-selftest
 
@@ -29,7 +31,7 @@ signoff: finish scan-chains
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "== signoff run $(SIGNOFF_CONFIG)"
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOG) 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; \
 	  tail -n 1 $(SIGNOFF_LOG); grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG)
 
 own-checks:
