@@ -40,6 +40,9 @@ module l1d_tap (
   localparam logic [3:0] EXIT2_IR         = 4'h8;
   localparam logic [3:0] UPDATE_IR        = 4'hD;
 
+  // Kept in the standard's encoding: recoded one-hot, a power-up state that
+  // is not one-hot never reaches Test-Logic-Reset by TMS alone.
+  (* fsm_encoding = "none" *)
   logic [3:0] state;
   logic [3:0] state_next;
 
