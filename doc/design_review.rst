@@ -213,7 +213,14 @@ run records, and a run that has not been made yet covers nothing.
        unknown once the request is taken (``netsim-xcheck-tms`` on the placed
        netlist).
      - medium
-     - Open. Test-Logic-Reset is to clear the request as ``trst_n`` does. Until
-       then the integration notes ask for ``trst_n`` or a power-on reset of the
-       TAP at power-up.
-     - ``make netsim-xcheck-tms``, which fails
+     - Test-Logic-Reset clears the request as ``trst_n`` does. Synthesis also
+       recoded the controller one-hot, and from a power-up state that is not
+       one-hot five TMS-high cycles never reached Test-Logic-Reset, so the
+       state keeps the standard's encoding. Four-state simulation cannot show a
+       reset by TMS alone, since an unknown controller state stays unknown in
+       the gates, so the proofs stand for it.
+     - ``make formal-tap`` (RTL: five TMS-high cycles reach Test-Logic-Reset
+       from any state, and the request is low from the next falling edge of
+       ``tck``), ``make formal-tap-recoded`` (the same after the flow's coarse
+       synthesis); ``make netsim-xcheck-tms`` still fails, by four-state
+       pessimism

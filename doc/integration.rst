@@ -124,10 +124,8 @@ BIST is started and read through the TAP, and the hand-off contains the sequence
 as SVF. It runs at speed on ``clk``, so ``clk`` must run at 133.33 MHz during the
 test and the load/store unit must be idle. The sequence is:
 
-1. Reset the TAP with ``trst_n``. Five ``tck`` cycles with TMS high bring the
-   controller to Test-Logic-Reset but leave the BIST start request as it was
-   (see the pending list), so ``trst_n`` or a power-on reset of the TAP is
-   needed at power-up.
+1. Reset the TAP, with ``trst_n`` or with five ``tck`` cycles with TMS high.
+   Either one clears the BIST start request.
 2. Load IDCODE and check 32'h1A1D_0001.
 3. Load BIST_START (4'b1000) and shift a 1 through Update-DR.
 4. Wait at least 4,000 ``tck`` cycles (200 us). BIST itself takes about 10,300
