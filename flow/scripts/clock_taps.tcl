@@ -1,85 +1,81 @@
 # Early macro clock taps
-# The tree builder pads each macro's clock with a chain of delay buffers to
-# meet the registers' arrival. Buffers at the end of the chain are taken out
-# until the macro is clocked about 0.3 ns ahead of the registers' mean, which
-# gives the macros' write inputs their hold margin.
+# Each macro clock pin is brought to about 0.3 ns ahead of the registers'
+# mean, which gives the macros' write inputs their hold margin and the read
+# data more time to its capture flops. A pin that is late loses balancing
+# buffers that serve no register or moves up the tree, and one that is early
+# gets a padding cell. We aim at 0.25 ns so that the macros stay inside the
+# skew window below the registers' earliest. The procedures come from
+# clock_balance.tcl.
 
-proc ::levin_arrival {pin} {
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ slow \S+ clk [v^]} [$path tag]]} continue
-    set time [$path arrival]
-    if {$latest eq "" || $time > $latest} { set latest $time }
-  }
-  $paths finish
-  if {$latest eq ""} { return "" }
-  return [expr {$latest * 1e9}]
-}
+set lead 0.25
+set tolerance 0.05
+set times [::levin_register_times]
+set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $lead}]
+set macro_removed 0
+set macro_hoisted 0
+set macro_padded 0
 
-proc ::levin_mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Late arrivals of the clk registers and of the macros, both read alike
-proc ::levin_register_mean {} {
-  set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
-    set arrival [::levin_arrival $pin]
-    if {$arrival ne ""} { lappend arrivals $arrival }
-  }
-  ::levin_mean $arrivals
-}
-
-set lead 0.3
-set buffer_delay 0.09
-set block [ord::get_db_block]
-sta::worst_slack_cmd max
-set target [expr {[::levin_register_mean] - $lead}]
-
-# Macros that share a chain are moved together
-set groups {}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  dict lappend groups [[[$inst findITerm A_CLK] getNet] getName] $inst
-}
-
-set removed 0
-dict for {net_name members} $groups {
-  set arrivals {}
-  foreach inst $members { lappend arrivals [::levin_arrival [get_pins [$inst getName]/A_CLK]] }
-  set count [expr {int(round(([::levin_mean $arrivals] - $target) / $buffer_delay))}]
-  set net [$block findNet $net_name]
-  for {set step 0} {$step < $count} {incr step} {
-    set buffer [[$net getFirstOutput] getInst]
-    if {![string match delaybuf_* [$buffer getName]]} break
-    set upstream [[$buffer findITerm A] getNet]
-    set loads [expr {[llength [$upstream getITerms]] - 2 + [llength [$net getITerms]] - 1}]
-    if {$loads > 8} break
-    foreach load [$net getITerms] {
-      if {[$load getInst] eq $buffer} continue
-      $load disconnect
-      $load connect $upstream
+# Only a balancing buffer whose every sink is a late macro pin is removed, so
+# that no partner on the same chain moves early.
+proc ::levin_late_macros_only {net target tolerance} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[::levin_is_tree_cell $inst]} {
+      set below [::levin_output_net $inst]
+      if {$below ne "NULL" && ![::levin_late_macros_only $below $target $tolerance]} { return 0 }
+      continue
     }
-    foreach pin [$buffer getITerms] { $pin disconnect }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $upstream
-    incr removed
+    set name "[$inst getName]/[[$load getMTerm] getName]"
+    if {![dict exists $::levin_macro_pins $name]} { return 0 }
+    if {[dict get $::levin_arrivals $name] - $target <= $tolerance} { return 0 }
   }
+  return 1
 }
-estimate_parasitics -placement
-sta::worst_slack_cmd max
 
-set registers [::levin_register_mean]
-set arrivals {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    lappend arrivals [::levin_arrival [get_pins [$inst getName]/A_CLK]]
+for {set round 0} {$round < 6} {incr round} {
+  set chosen {}
+  set lifted {}
+  set padded {}
+  dict for {name flag} $::levin_macro_pins {
+    set iterm [dict get $::levin_sinks $name]
+    set error [expr {[dict get $::levin_arrivals $name] - $target}]
+    if {$error > $tolerance} {
+      set delay [::levin_nearest_delay $iterm]
+      if {$delay ne "NULL" && [::levin_late_macros_only [::levin_output_net $delay] $target $tolerance]} {
+        dict set chosen [$delay getName] $delay
+      } elseif {$delay eq "NULL"} {
+        lappend lifted $iterm
+      }
+    } elseif {$error < -$tolerance} {
+      set best sg13g2_buf_8
+      set added 0.0
+      foreach {cell step} $padding {
+        if {$step > -$error + $tolerance} continue
+        if {$added == 0.0 || abs($step + $error) < abs($added + $error)} {
+          set best $cell
+          set added $step
+        }
+      }
+      lappend padded $iterm $best
+    }
   }
+
+  # Cells are inserted before any is removed, since the parasitic estimate
+  # must be renewed after a removal.
+  foreach {iterm cell} $padded {
+    ::levin_pad $iterm $cell $::levin_pad_index
+    incr ::levin_pad_index
+  }
+  dict for {name inst} $chosen { incr macro_removed [::levin_remove $inst] }
+  foreach iterm $lifted { incr macro_hoisted [::levin_hoist $iterm] }
+  incr macro_padded [expr {[llength $padded] / 2}]
+  if {[llength $padded] + [dict size $chosen] + [llength $lifted] == 0} break
+  ::levin_measure
 }
-set arrivals [lsort -real $arrivals]
-puts [format "macro clock taps: %d delay buffers removed; late arrival of the registers' mean %.3f ns, macros %.3f to %.3f ns" \
-  $removed $registers [lindex $arrivals 0] [lindex $arrivals end]]
+set macro_times {}
+dict for {name flag} $::levin_macro_pins {
+  lappend macro_times [expr {[dict get $::levin_arrivals $name] - $target - $lead}]
+}
+puts [format "clock balance: macro taps %d buffers removed, %d moves, %d padding cells, %.3f to %.3f ns against the registers' mean" \
+  $macro_removed $macro_hoisted $macro_padded [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]

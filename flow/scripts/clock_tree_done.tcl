@@ -4,41 +4,54 @@
 set ::clock_tree_built 1
 source $::env(LEVIN_FLOW_SDC)
 estimate_parasitics -placement
+set scripts [file dirname [info script]]
 
-# clk_ctl tree to the insertion of clk
-# Both trees start at their own port, and clk's is far larger. Delay at the
-# root of the clk_ctl tree brings its registers to the mean arrival of clk's,
-# so that crossings between them are ordinary synchronous paths.
-proc ::levin_arrival_gap {} {
-  expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_ctl slow]}
-}
+# clk_scan straight to the muxes
+# The tree builder moves each mux to the middle of its own tree and gives the
+# two-sink clk_scan net three buffers, which put clk_scan about 0.4 ns behind
+# clk at the registers. With the clk_ctl mux beside the clk mux, the clk_scan
+# port drives both over the same wire as clk, and its buffers are removed.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set clk_mux [$block findInst u_clk_mux.u_cell]
+set ctl_mux [$block findInst u_clk_ctl_mux.u_cell]
+lassign [$clk_mux getLocation] x y
+set x [expr {$x + [[$clk_mux getMaster] getWidth]}]
+$ctl_mux setLocation $x $y
 
-proc ::levin_delay_root {net_name master_name index} {
-  set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
-  set units [$block getDbUnitsPerMicron]
-  insert_buffer -net $net_name -buffer_cell $master_name \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name clk_ctl_balance_$index -net_name clk_ctl_balance_net_$index
-}
-
-set gap [levin_arrival_gap]
-puts "clk_ctl insertion gap before balancing: [format %.3f $gap] ns"
-set index 0
-foreach {master step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_4 0.08} {
-  while {$gap > $step && $index < 40} {
-    set driver_net [[[[ord::get_db_block] findInst u_clk_ctl_mux.u_cell] findITerm X] getNet]
-    ::levin_delay_root [$driver_net getName] $master $index
-    incr index
-    estimate_parasitics -placement
-    set gap [levin_arrival_gap]
+# The mux cannot drive the wire back to its tree's root (0.75 ns slew at
+# the root buffer), so a tree buffer goes beside it.
+insert_buffer -net [[[$ctl_mux findITerm X] getNet] getName] -buffer_cell sg13g2_buf_16 \
+  -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+  -buffer_name clk_ctl_root -net_name clk_ctl_root_net
+set port_net [[$block findBTerm clk_scan] getNet]
+set removed_scan 0
+while 1 {
+  set buffer NULL
+  foreach load [$port_net getITerms] {
+    if {[string match *_buf_* [[[$load getInst] getMaster] getName]]} { set buffer [$load getInst] }
   }
+  if {$buffer eq "NULL"} break
+  set output [[$buffer findITerm X] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $buffer} continue
+    $load disconnect
+    $load connect $port_net
+  }
+  foreach pin [$buffer getITerms] { $pin disconnect }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed_scan
 }
-puts "clk_ctl insertion gap after $index delay cells: [format %.3f $gap] ns"
+puts "clk_scan: $removed_scan tree buffers removed"
+estimate_parasitics -placement
 
-source [file join [file dirname [info script]] clock_taps.tcl]
+source [file join $scripts clock_fanout.tcl]
+estimate_parasitics -placement
+
+source [file join $scripts clock_balance.tcl]
+source [file join $scripts clock_taps.tcl]
+detailed_placement
 global_connect
 
 # Repair
