@@ -32,6 +32,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/scripts/,plan.tcl outline.tcl scan_replace.t
 PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,global_place_done.tcl scan_stitch.tcl connect_supplies.tcl)
 CTS_INPUTS = flow/config_cts.mk flow/scripts/clock_tree_done.tcl flow/scripts/clock_taps.tcl
 ROUTE_INPUTS = flow/config_route.mk flow/scripts/global_route_layers.tcl
+ECO_INPUTS = flow/scripts/eco.tcl flow/config_route.mk
 FINISH_INPUTS = flow/config_route.mk
 
 # stage_run(name, inputs, earlier stamp, ORFS targets)
@@ -47,7 +48,7 @@ define stage_run
 	@test -f $(FLOW_STAMPS)/$(1)
 endef
 
-.PHONY: synth floorplan global-place place cts global-route route finish place-report place-check signoff-early floorplan-check
+.PHONY: synth floorplan global-place place cts global-route route eco finish place-report place-check signoff-early floorplan-check
 
 synth:
 	$(call stage_run,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth)
@@ -68,10 +69,15 @@ global-route: cts
 	$(call stage_run,global-route,$(ROUTE_INPUTS),$(FLOW_STAMPS)/cts,do-5_1_grt)
 
 route: global-route
-	$(call stage_run,route,$(ROUTE_INPUTS),$(FLOW_STAMPS)/global-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage_run,route,$(ROUTE_INPUTS),$(FLOW_STAMPS)/global-route,do-5_2_route do-5_3_fillcell)
 
-finish: route
-	$(call stage_run,finish,$(FINISH_INPUTS),$(FLOW_STAMPS)/route,do-finish do-gds)
+# The ECO writes 5_route.odb and 5_route.sdc, which ORFS would otherwise copy
+# from the filled database, and the finishing stage reads them.
+eco: route
+	$(call stage_run,eco,$(ECO_INPUTS),$(FLOW_STAMPS)/route,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+finish: eco
+	$(call stage_run,finish,$(FINISH_INPUTS),$(FLOW_STAMPS)/eco,do-finish do-gds)
 
 # Landing checks
 place-check: global-place

@@ -1,0 +1,202 @@
+# Post-route repair on the routed, filled database, with extracted parasitics
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# A failed ECO must leave no database for the finishing stage
+file delete -force $results/5_route.odb $results/5_route.sdc
+if {![file exists $results/5_3_fillcell.odb]} {
+  utl::error FLW 960 "ECO input $results/5_3_fillcell.odb is missing."
+}
+
+# Design and constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $results/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(LEVIN_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Timing and electrical summary
+# The fanout count is taken from report_check_types, since
+# sta::max_fanout_violation_count crashes on this database.
+proc eco_report {label} {
+  utl::redirectStringBegin
+  report_check_types -max_fanout -violators
+  set fanout_lines [utl::redirectStringEnd]
+  set fanout 0
+  foreach line [split $fanout_lines "\n"] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr fanout
+    }
+  }
+  set summary [format "%-7s setup WNS %.3f TNS %.2f (%d endpoints), hold WNS %.3f TNS %.2f (%d endpoints), slew %d, cap %d, fanout %d" \
+    $label \
+    [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [sta::endpoint_violation_count max] \
+    [expr {min(0.0, [sta::worst_slack_cmd min]) * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
+    [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $fanout]
+  utl::info FLW 961 $summary
+  set channel [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+  puts $channel $summary
+  close $channel
+}
+
+# Extraction
+# OpenRCX has one set of rules for this kit, so both corners read the same
+# nominal extraction. Sign-off scales it per corner, so setup at the slow
+# corner reads somewhat worse there.
+file delete -force $reports/5_4_eco.rpt
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
+# The resizer estimates a net that it changes from placement, and keeps the
+# extracted values of every other net. Without a source it cannot rebuffer
+# (RSZ-0075) and leaves changed nets without wire load.
+est::set_parasitics_src placement
+eco_report before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Snapshot of cells
+log_cmd remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock nets held
+# The tree is left as built: every clock net is dont_touch while the resizer
+# runs, and only the nets set here are released afterwards.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::info FLW 962 "[llength $held_nets] clock nets held during repair."
+
+# Repair
+log_cmd global_route -start_incremental
+repair_design_helper
+# No buffer is removed. Removing one makes the incremental router merge two
+# routes that it took from the guides, and it stops there (GRT-0703).
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -hold
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Legalize new and resized cells
+# Every other movable cell is LOCKED for detailed_placement, so that the
+# legalizer moves only what the repair added or resized.
+set locked {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_cells $name
+  }
+}
+utl::info FLW 963 "[llength $changed_cells] new or resized cells, [llength $locked] cells locked."
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing
+# The incremental route accepts the overflow that the first global route left
+# to the detailed router. Without -allow_congestion it rips up every net
+# through an overflowed gcell for up to 31 rounds, then runs a full detailed
+# placement and stops: on r13's routed database it was still in those rounds
+# after 10 minutes, for 1,335 changed nets.
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/congestion_eco.rpt
+
+# Every signal wire is destroyed and laid again from the guides, which costs
+# as much as the flow's own detailed route. The router does not take back the
+# stored wires of this database. On r13's routed database, with the wires of
+# unchanged nets kept, its first pass ended with 1,020,664 violations (444,093
+# Metal3 shorts, 153,167 Metal2 areas) against 57,630 in the flow's own first
+# pass, and a stored path with an extended point stopped it (DRT-1010).
+set destroyed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 964 "Signal wires of $destroyed nets destroyed."
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# ECO_ROUTE_END_ITERATION caps the router for trial runs on a database with
+# many violations left. The flow itself never sets it.
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+} else {
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+}
+lappend route_args -verbose 1 -drc_report_iter_step 5 \
+  -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/maze.log
+set_thread_count $::env(NUM_CORES)
+log_cmd detailed_route {*}$route_args
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+    && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set rounds 0
+  while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
+    log_cmd detailed_route {*}$route_args
+    incr rounds
+  }
+}
+check_antennas -report_file $reports/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 965 "ECO left unrouted nets."
+}
+
+# Fill and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Result
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
+eco_report after
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
+
+# The database is written under a temporary name and renamed, so that an
+# interrupted write leaves no 5_route.odb behind.
+log_cmd write_db $results/5_route.tmp.odb
+log_cmd write_sdc -no_timestamp $results/5_route.tmp.sdc
+file rename -force $results/5_route.tmp.sdc $results/5_route.sdc
+file rename -force $results/5_route.tmp.odb $results/5_route.odb
