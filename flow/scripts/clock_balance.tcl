@@ -152,12 +152,20 @@ proc ::levin_gate_above {iterm} {
 }
 
 # Move a clock gate or macro pin one buffer up the tree when the net there
-# has room. A buffer left without loads is removed.
+# has room and its driver is near. A buffer left without loads is removed.
+# A driver farther than 500 um gains nothing: the longer wire costs more
+# than the buffer saved.
 proc ::levin_hoist {pin} {
   set net [$pin getNet]
   set driver [[$net getFirstOutput] getInst]
   if {![::levin_is_tree_cell $driver]} { return 0 }
   set upper [[::levin_clock_input $driver] getNet]
+  set source [$upper getFirstOutput]
+  if {$source eq "NULL"} { return 0 }
+  lassign [[$source getInst] getLocation] source_x source_y
+  lassign [[$pin getInst] getLocation] x y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  if {abs($x - $source_x) + abs($y - $source_y) > 500 * $units} { return 0 }
   set loads 0
   foreach load [$upper getITerms] {
     if {[$load isInputSignal]} { incr loads }

@@ -47,11 +47,17 @@ puts "clk_scan: $removed_scan tree buffers removed"
 estimate_parasitics -placement
 
 source [file join $scripts clock_fanout.tcl]
-estimate_parasitics -placement
-
-source [file join $scripts clock_balance.tcl]
-source [file join $scripts clock_taps.tcl]
 detailed_placement
+
+# Skew repair, twice
+# Legalizing the new cells moves them by up to a few tens of microns, which
+# can make the latest register 0.06 ns later, so a second pass works on the
+# legal places.
+foreach pass {1 2} {
+  source [file join $scripts clock_balance.tcl]
+  source [file join $scripts clock_taps.tcl]
+  detailed_placement
+}
 global_connect
 
 # Repair
