@@ -2,20 +2,21 @@
 
 # Routing
 # Macros block Metal1 to Metal4, so every net between the spine and the data
-# channels passes the vertical channels. The global router stops after ten
-# rounds of rip-up and leaves what overflows to the detailed router; timing was
-# repaired with the tree.
+# channels passes the vertical channels, and the global router needs rounds
+# of rip-up to spread them: with the same placement, 20 rounds left 4,627 of
+# overflow where 10 left 7,425 (r16). What overflows is left to the detailed
+# router.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVIN_FLOW)/scripts/global_route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed router stops after six rounds: at r13 each round took eight
-# minutes on 8 threads, and after the second the count stayed near 22,000,
-# where the global route's overflow leaves it.
-export DETAILED_ROUTE_END_ITERATION = 6
-# Antennas are repaired on the detailed routes. After global routing, each
-# round of diodes reroutes the changed nets through the congested channels, and
-# at r12 the second round had not ended after 25 minutes.
-export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 20 -allow_congestion -verbose
+# Timing is repaired again on the global routes, since the long nets across
+# the rows are first seen there (a nor2b_1 drove 579 fF at r13).
+export SKIP_INCREMENTAL_REPAIR = 0
+export DETAILED_ROUTE_END_ITERATION = 8
+# Antennas are repaired once on the global routes. A round after detailed
+# routing reroutes every net from its first pass, and took r13 from 7,301
+# violations back to 14,483.
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

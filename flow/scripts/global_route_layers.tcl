@@ -4,7 +4,7 @@
 # narrowest resource, so Metal2 and Metal4 give them all they can: with a half
 # of Metal2 held back, r10 overflowed by 24,842, and by 17,504 with a fifth.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 # Clock nets without the tree's non-default rule

@@ -3,10 +3,13 @@
 
 # Channel widths and gaps (um)
 # The west and central channels carry the lo and hi halves of the data buses
-# between the spine and the data channels on Metal2 and Metal4.
-set ::plan(west_channel) 60.0
+# between the spine and the data channels on Metal2 and Metal4, and the east
+# channel the rest of the hi half. At r15 the global route overflowed mostly
+# over the east tag macros, so the east channel takes 18 um from the west one,
+# which keeps the 42 um that both supply straps need to reach its rails.
+set ::plan(west_channel) 42.0
 set ::plan(central_channel) 150.0
-set ::plan(east_channel) 50.0
+set ::plan(east_channel) 68.0
 set ::plan(macro_gap_x) 4.8
 set ::plan(macro_gap_y) 3.78
 set ::plan(utilization) 0.53
