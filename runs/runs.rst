@@ -67,4 +67,13 @@ r11    a4007da, e7a097b   global route     -0.82     1,177   25,495    --       
 r12    a4007da, 4b9e2f8   global route     -0.41     761     7,157     --          spine 72%, pins at the spine's ends;
                                                                                    record r12
 r13    a4007da, 922a467   GDS, sign-off    -0.41     761     7,174     14,483      make signoff on a clean clone; record r13
+r15    a4007da, --        global route     -0.43     442     6,240     --          r13's flow, data rows' east pockets
+                                                                                   without cells (4 threads); route-trials
+r16    a4007da, --        global route     --        --      4,627     --          r15, 20 rounds of rip-up, stopped there
+r17    a4007da, --        global route     --        --      20,922    --          r15, CUGR engine, stopped
+r18    c290702, --        global route     --        --      void      --          cell-free channels, Metal2 by region
+                                                                                   (capacity overflowed); tree hook off
+r19    c290702, --        global route     --        --      void      --          r18, east channel 68 um, west 42 um
+r20    c290702, --        global route     --        --      13,677    --          r19, Metal2 held back everywhere
+r21    c290702, --        global route     --        --      1,839     --          r20, channels at 30% density (kept)
 =====  =================  ===============  ========  ======  ========  ==========  ===========================================
