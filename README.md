@@ -80,7 +80,8 @@ each counted. It took about three hours on 8 threads for run r13.
 | `make selftest` | the project's own checks on their bad inputs, where each must fail |
 | `make bench`, `make bench-units` | the testbench runs on the RTL; the unit bench that forces tag parity errors and failing BIST macros |
 | `make model` | the protocol models in rumur (outside CI, about ten minutes) |
-| `make synth` ... `make finish` | the flow by stage (synth, floorplan, place, cts, global-route, route, finish) in `build/flow`; a stage reruns only when its inputs' content changes |
+| `make synth` ... `make finish` | the flow by stage (synth, floorplan, global-place, place, cts, global-route, route, eco, finish) in `build/flow`; a stage reruns only when its inputs' content changes |
+| `make formal-tap` | the proofs of the TAP reset by TMS alone (SymbiYosys) |
 | `make views` | the LEF abstract and a Liberty timing view per corner |
 | `make place-check`, `make floorplan-check` | the landing checks of the placed design |
 
@@ -97,7 +98,9 @@ each fails when it cannot run, and each was seen to fail on the bad inputs of
 | `scan-check` | 12 chains within 10 flops, a lockup latch at every clock-branch change, every `clk` and `clk_ctl` flop on a chain, no chain ending on a synchronizer's first stage |
 | `scan-shift` | a pattern shifted through every chain of the final netlist in Icarus, with the reset synchronizers bypassed (R14) |
 | `netsim-xcheck` | no control output unknown after minimum-length resets, four-state Icarus on the final netlist |
+| `netsim-xcheck-tms` | the same with the TAP reset by five TMS-high cycles instead of `trst_n`; it fails by four-state pessimism, since an unknown controller state stays unknown in the gates, and the two proofs below stand for it |
 | `netsim-svf` | the BIST SVF (IDCODE, BIST_START, wait, BIST_STATUS with every macro passing) replayed on the final netlist |
+| `formal-tap`, `formal-tap-recoded` | five rising `tck` edges with TMS high reach Test-Logic-Reset from any state, and the BIST start request is low from the next falling edge (abc pdr, unbounded); on the RTL, and again after the flow's coarse synthesis |
 | `phys-clock`, `phys-slew` | insertion delay (3.0 ns) and skew (0.6 ns) at every flop and macro clock pin, every mode and corner; clock-pin slew |
 | `phys-holdarea` | hold buffers under 10% of cell area |
 | `phys-ir` | static drop of each rail at 1.25 times the higher of the workload's and the scan-shift power, fed only at the taps |
@@ -107,9 +110,11 @@ each fails when it cannot run, and each was seen to fail on the bad inputs of
 
 The RTL is frozen at commit a4007da, and the specification says so in its section
 RTL freeze. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. One such change is waiting: design review R22 (the TAP's
-Test-Logic-Reset must clear the BIST start request), shown by
-`make netsim-xcheck-tms`, which fails and is listed in `signoff/pending`.
+test, named in its commit. Two have been made, both in the TAP for design review
+R22: Test-Logic-Reset clears the BIST start request (commit e9cc838), and the
+controller keeps the standard's state encoding (commit c290702), since the one-hot
+state that synthesis chose never left an all-zero power-up state by TMS
+(`formal-tap-recoded` failed).
 
 ## Layout of the repository
 
