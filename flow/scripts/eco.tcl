@@ -154,8 +154,8 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# ECO_ROUTE_END_ITERATION caps the router for trial runs on a database with
-# many violations left. The flow itself never sets it.
+# ECO_ROUTE_END_ITERATION gives this route its own number of rounds, apart
+# from the flow's first detailed route, and caps trial runs.
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 } else {
