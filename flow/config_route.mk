@@ -11,10 +11,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_ste
 # Timing is repaired again on the global routes, since the long nets across
 # the rows are first seen there (a nor2b_1 drove 579 fF at r13).
 export SKIP_INCREMENTAL_REPAIR = 0
-# The first detailed route only gives the ECO stage its wires to extract, so
-# it stops after three rounds; the ECO lays every signal wire again from the
-# guides, with up to eight.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 8
+# ECO
+# The ECO stage repairs on extracted parasitics and lays every signal wire
+# again from the guides, which costs a second full detailed route (about 45
+# minutes on 8 threads). It is off, and the stage passes the routed database
+# on, while timing is repaired on the global routes; ECO_REPAIR=1 runs it,
+# and ECO_ROUTE_END_ITERATION gives its route its own number of rounds.
+export ECO_REPAIR = 0
 export ECO_ROUTE_END_ITERATION = 8
 # Antennas are repaired once on the global routes. A round after detailed
 # routing reroutes every net from its first pass, and took r13 from 7,301

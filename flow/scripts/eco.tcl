@@ -10,6 +10,18 @@ if {![file exists $results/5_3_fillcell.odb]} {
   utl::error FLW 960 "ECO input $results/5_3_fillcell.odb is missing."
 }
 
+# Pass-through
+# With ECO_REPAIR off the routed database goes to the finishing stage as it
+# is, as ORFS's own copy step would pass it.
+if {![env_var_equals ECO_REPAIR 1]} {
+  file copy -force $results/5_1_grt.sdc $results/5_route.tmp.sdc
+  file copy -force $results/5_3_fillcell.odb $results/5_route.tmp.odb
+  file rename -force $results/5_route.tmp.sdc $results/5_route.sdc
+  file rename -force $results/5_route.tmp.odb $results/5_route.odb
+  utl::info FLW 966 "ECO_REPAIR is off: 5_3_fillcell.odb passed to the finishing stage unchanged."
+  exit
+}
+
 # Design and constraints
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $results/5_3_fillcell.odb
