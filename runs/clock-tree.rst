@@ -47,3 +47,46 @@ of 2.80 ns).
 The spread of 0.69 ns still exceeds the 0.6 ns that the specification allows,
 and the latest registers reach 3.09 ns late (about 2.95 ns without the derate)
 against 3.0 ns. Both stay open.
+
+Repair after the builder
+------------------------
+
+Since commit ``5ea9bdb`` the hook repairs the built tree in four steps, each a
+script of its own:
+
+- ``clock_fanout.tcl`` splits every clock net with more than eight loads into
+  groups of up to eight within 200 um, each behind a ``sg13g2_buf_16``, and gives
+  registers with a clock edge slower than 0.14 ns a buffer of their own.
+- ``clock_balance.tcl`` takes the builder's balancing buffers out above the
+  latest ``clk`` and ``clk_ctl`` registers (or moves their clock gate one buffer up,
+  where the new driver is within 500 um), then pads the highest branch under
+  which every register is early, so that all registers fall in a 0.4 ns window.
+  ``clk_ctl`` is lifted into the same window instead of to ``clk``'s mean.
+- ``clock_taps.tcl`` aims each macro clock pin 0.25 ns ahead of the registers'
+  mean, removing only buffers that feed late macros alone, and padding early pins.
+- The ``clk_ctl`` mux is placed beside the ``clk`` mux, and the builder's three
+  buffers on the two-sink ``clk_scan`` net are removed: they had made ``clk_scan``
+  0.39 ns later than ``clk`` at the muxes.
+
+Balance and taps run twice with legalization between. On r15's placement
+(estimated parasitics, slow corner, 4 threads):
+
+=============================  ===============  ===============
+figure                         old hook         ``5ea9bdb``
+=============================  ===============  ===============
+``clk`` registers and macros   2.138-2.976 ns   2.329-2.861 ns
+skew (registers alone)         0.837 (0.809)    0.532 (0.431)
+macros against the mean        -0.48 to 0.00    -0.30 to -0.21
+``clk_scan``                   2.527-3.364 ns   2.339-2.884 ns
+skew at typical                0.702            0.488
+clock pins over 150 ps (typ)   66               0
+clock nets over fanout 8       18               0
+setup after repair             -0.429           -0.112
+hold buffers                   442              408
+=============================  ===============  ===============
+
+The margins are thin (2.884 ns against 3.0, skew 0.545 against 0.6), and only a
+routed run with extracted parasitics settles them. The worst slew in the tree is
+0.632 ns at the input of ``clkbuf_leaf_83_u_miss.s4_clk``, a 965 um wire to the
+gated ``u_miss.s4`` registers, which lie across the whole die; it is under the
+Liberty limit and is not a register clock pin.
