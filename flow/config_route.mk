@@ -20,10 +20,12 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # and ECO_ROUTE_END_ITERATION gives its route its own number of rounds.
 export ECO_REPAIR = 0
 export ECO_ROUTE_END_ITERATION = 8
-# Antennas are repaired once on the global routes. A round after detailed
-# routing reroutes every net from its first pass, and took r13 from 7,301
-# violations back to 14,483.
-export SKIP_ANTENNA_REPAIR = 0
+# Antennas are not repaired in the flow for now. On the global routes, r22's
+# single round placed 348 diodes and then sat in the router's rip-up of the
+# changed nets for 45 minutes on one thread before it was stopped. A round
+# after detailed routing reroutes every net from its first pass, and took r13
+# from 7,301 violations back to 14,483.
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
