@@ -76,4 +76,6 @@ r18    c290702, --        global route     --        --      void      --       
 r19    c290702, --        global route     --        --      void      --          r18, east channel 68 um, west 42 um
 r20    c290702, --        global route     --        --      13,677    --          r19, Metal2 held back everywhere
 r21    c290702, --        global route     --        --      1,839     --          r20, channels at 30% density (kept)
+r22    c290702, 7b575d9   global route     -0.24     524     1,799     --          make signoff on a clean clone; stopped in
+                                                                                   the antenna round; record r22
 =====  =================  ===============  ========  ======  ========  ==========  ===========================================
