@@ -78,4 +78,6 @@ r20    c290702, --        global route     --        --      13,677    --       
 r21    c290702, --        global route     --        --      1,839     --          r20, channels at 30% density (kept)
 r22    c290702, 7b575d9   global route     -0.24     524     1,799     --          make signoff on a clean clone; stopped in
                                                                                    the antenna round; record r22
+r23    c290702, 52e888a   GDS, sign-off    -0.24     535     1,799     2,075       r22's tree, no antenna repair, nine
+                                                                                   routing rounds; record r23
 =====  =================  ===============  ========  ======  ========  ==========  ===========================================

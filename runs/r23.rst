@@ -1,0 +1,103 @@
+r23: make signoff from r22's tree, without antenna repair
+=========================================================
+
+Run r22's clean clone was copied after its tree (stage stamps kept), and
+``make signoff SIGNOFF_ARGS=--record`` went on from the global route on 8 threads
+with the flow of commit ``52e888a``: no antenna round, nine rounds of detailed
+routing, and the ECO stage passing the routed database on. Its flow and sign-off
+inputs equal those of ``52e888a``; only records and documents changed after it.
+The global route with its repair took 44 minutes, detailed routing 57, and the
+finishing stages about 3.
+
+Routing
+-------
+
+=================================  ===========  ===========
+figure                             r13          r23
+=================================  ===========  ===========
+global-route overflow              7,174        1,799
+router violations, last round      14,483       2,075
+sign-off markers                   7,419        2,149
+shorts between nets                1,411        456
+LVS shorts                         60           54
+nets over the antenna ratio        30           336
+=================================  ===========  ===========
+
+The router's count fell from 54,104 after its first round to 2,075 after the
+ninth. What is left is mostly Metal4 shorts with the supply over the macro rows
+(1,156) and Metal2 at the mouths of the central channel. No antenna repair ran,
+so 336 nets break the rule.
+
+.. image:: r23_layout.png
+
+Timing and clocks
+-----------------
+
+The tree met its targets on estimated parasitics (registers 2.227 to 2.835 ns,
+macros 0.30 ns early to 0.04 ns late, 524 hold buffers), but not on the routed
+and extracted design::
+
+    clock    mode     corner registers macros     min     max    mean    skew macro-reg
+    clk      func     slow       7797     28   3.129   4.602   3.546   1.473   -0.061
+    clk      func     typ        7797     28   2.233   3.269   2.500   1.036   -0.022
+
+The latest pins are read-data capture flops (``data_q``) behind their gated clocks,
+and the worst clock-pin slew at typical is 976 ps at ``data_q[468]``. The clock
+muxes now sit in the middle of the spine, and the ``clk_ctl`` port's wire to its
+mux reaches it with a 1.575 ns edge at the slow corner (phys-slew). Setup misses by
+4.63 ns on the path from ``u_pipeline.accept_valid`` to the enable of a south-east
+data macro, recovery by 3.77 ns on the reset tree, and hold by 0.06 ns at two macro
+data inputs (0.43 ns at r13). The routed nets carry much more capacitance than the
+global route's estimate: ``data_q[96]`` drives 868 fF and ``place28630`` 900 fF, and
+567 pins are over their slew limit at the slow corner. Why the routed wires are so
+much longer was not traced in this run.
+
+Sign-off
+--------
+
+The sign-off run was still in its DRC deck when this record was written.
+
+================================  ===================================================
+check                             result
+================================  ===================================================
+design, size, structure           pass
+placement, equiv, grid, macros    pass
+bench, coverage, mutants          pass
+gatesim, rtl                      pass
+power, ir, corners, parasitics    pass
+sdc, constrained                  pass
+slack                             open: setup -4.63 ns, recovery -3.77 ns, hold -0.06 ns
+clocks                            open: clock-pin slew 976 ps at typical, 138 pins over
+electrical                        open: 567 slew and 394 capacitance pins over, no fanout
+routing                           open: 2,149 markers, 456 shorts
+antenna                           open: 336 nets
+lvs                               open: 54 shorts
+crossings                         fail: the scan chain runs from the ``rst_ctl_n``
+                                  synchronizer's first stage into a lockup latch
+drc, and the checks after it      not finished when the record was written
+================================  ===================================================
+
+========================  ===========================================================
+own check                 result
+========================  ===========================================================
+scan-check, scan-shift    pass
+netsim-xcheck             pass
+netsim-xcheck-tms         fail, by four-state pessimism (listed)
+netsim-svf                pass
+formal-tap, -recoded      pass
+phys-clock                fail: clk up to 4.602 ns, skew 1.473 ns (slow)
+phys-slew                 pass (reported only; worst 1.575 ns at the clk_ctl mux input)
+phys-holdarea             pass: 1,154 hold buffers, 19,028 um2, 1.86%
+phys-tm2, phys-util       pass: no TopMetal2; starting utilization 52.98%
+phys-ir                   runs after the sign-off run, not reached
+========================  ===========================================================
+
+What comes next
+---------------
+
+The clock and timing misses come from the routed parasitics, not from the global
+route: the tree must be balanced against extracted wires (or with wire estimates
+that match them), the ``clk_ctl`` port needs a buffer near the port, and the cause
+of the long routed nets in the data channels must be found. The stitch must keep a
+synchronizer's first stage from being followed by a lockup latch. Antenna repair
+needs a form that does not stall the router.

@@ -10,18 +10,18 @@ production test reaches it through twelve scan chains, a March C- memory BIST an
 an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block with
 14 SRAM macros.
 
-![Routed design, run r13](runs/r13_layout.png)
+![Routed design, run r23](runs/r23_layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit a4007da. Run r13,
-`make signoff` on a clean clone of commit 922a467, took it through the clock tree,
-routing and GDS and into the complete sign-off run, every mode at the slow, typical
-and fast corners. That run had not reached its verdict when these figures were
-taken, since the DRC deck was still running, and it fails in any case. Every item
-that fails is listed in `signoff/pending` with its figure. Structure and crossings
-failed on entries of the sign-off configuration that have since been corrected, and
-pass on r13's netlist. The main open items are routing congestion across the macro
-rows (14,483 router violations at the last round), clock skew and clock-pin slew,
-and the timing that follows from both.
+The design is **not signed off**. The RTL is frozen at commit a4007da, with two
+later changes to the TAP (see RTL freeze). Run r23, `make signoff` on commit
+52e888a's flow from a clean clone, took it through the clock tree, routing and GDS
+and into the complete sign-off run, every mode at the slow, typical and fast
+corners. That run was still in its DRC deck when these figures were taken, and it
+fails in any case. Every item that fails is listed in `signoff/pending` with its
+figure. Against run r13 the new floorplan cut the router's violations from 14,483
+to 2,075 and hold from -0.43 to -0.06 ns, but the clock tree, which met its
+targets on estimated parasitics, came out 0.7 ns later and 1.47 ns wide on the
+routed wires, and setup, recovery and slew still miss (record r23).
 
 ## Targets and results
 
@@ -31,23 +31,23 @@ means the figure has not been measured.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | logic cells (buffers, ties and macros aside) | about 31,000; ceiling 62,000 | 35,372 (45,128 with buffers and ties) | synthesis of r13, frozen RTL a4007da |
-| macro area | at least 1,215,000 um2 | 1,215,205 um2 | r13, 922a467 |
-| core outline, starting utilization | 53% | 2,242.56 x 1,549.80 um, 53.0% (die 2,262.72 x 1,572.48 um) | r13, 922a467 (fixed at RTL freeze) |
-| hit throughput | 100% | 100% | bench run workload, landing checks, a4007da |
-| load hit latency | at most 4 cycles | 4 | same, a4007da |
-| BIST length | under 50,000 cycles | 10,290 | bench run tap_bist, a4007da |
-| sweep overhead, nothing dirty | at most 264 cycles | 262 | bench run reloc, a4007da |
-| RTL coverage, lines and branches | 90% each | 98.8% / 96.3% | landing checks, a4007da |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | landing checks, a4007da |
-| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | slow corner: latest clk pin 3.09 ns, skew 0.86 ns; typical skew 0.67 ns (phys-clock fails) | r13, 922a467 |
-| macro clock taps ahead of the registers | about 0.3 ns | 18 delay buffers removed; macros 2.18 to 2.87 ns against a register mean of 2.60 ns (late arrival, slow) | r13, 922a467 |
-| hold buffers | under 10% of cell area | 761 cells, 12,427 um2, 1.24% | r13, 922a467 |
-| static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.86% (VSS) at 1.25 times the workload's 77.2 mW, 0.34% at scan shift | r13, 922a467 |
-| TopMetal2 in the block | none | none | r13, 922a467 |
-| global-route overflow | none | 7,174 | r13, 922a467 |
-| detailed-route violations | none | 14,483 (7,301 before antenna repair) | r13, 922a467 |
-| sign-off, every mode and corner | SIGNOFF PASS | no verdict yet: slack open; clocks, electrical, routing, antenna and LVS fail; the DRC deck had not finished when the figures were taken; 18 other checks pass | r13, 922a467 |
-| scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 or 628; 0 unknown control outputs; 48 TDO compares, 0 mismatches) | r13, 922a467 |
+| macro area | at least 1,215,000 um2 | 1,215,205 um2 | r23, 52e888a |
+| core outline, starting utilization | 53% | 2,242.56 x 1,549.80 um, 52.98% (die 2,262.72 x 1,572.48 um) | r23, 52e888a (fixed at RTL freeze) |
+| hit throughput | 100% | 100% | `make bench`, RTL of c290702 |
+| load hit latency | at most 4 cycles | 4 | same |
+| BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
+| sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
+| RTL coverage, lines and branches | 90% each | 98.8% / 96.3% (landing checks); sign-off coverage passes | landing checks a4007da; r23, 52e888a |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 17 of 20, the same survivors as at r13 | r23, 52e888a |
+| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | slow corner: clk 3.129 to 4.602 ns, skew 1.473 ns; typical 2.233 to 3.269 ns, skew 1.036 ns (phys-clock fails) | r23, 52e888a |
+| macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
+| hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
+| static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own check not reached in r23 (r13: 0.86% and 0.34%) | r23, 52e888a |
+| TopMetal2 in the block | none | none | r23, 52e888a |
+| global-route overflow | none | 1,799 | r23, 52e888a |
+| detailed-route violations | none | 2,075 (2,149 sign-off markers, 456 shorts) | r23, 52e888a |
+| sign-off, every mode and corner | SIGNOFF PASS | no verdict yet: slack, clocks, electrical, routing, antenna and LVS open, crossings fails; the DRC deck had not finished when the figures were taken; 19 other checks pass | r23, 52e888a |
+| scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
 something. The bench, coverage and mutant figures come from the landing checks on
@@ -71,7 +71,10 @@ check and the floorplan check, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS, the
 chain definition, the complete `signoff run`, and then the project's own checks,
-each counted. It took about three hours on 8 threads for run r13.
+each counted. From the tree on, run r23 took 44 minutes to the global route with
+its repair, 57 for detailed routing and a few for the finishing stages, and the
+sign-off run takes about two hours more. `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`, which the check `record` compares against.
 
 | command | what it does |
 |---|---|
@@ -126,6 +129,7 @@ state that synthesis chose never left an all-zero power-up state by TMS
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the specification, the interface specification, integration notes, the design review and the protocol models |
 | `runs/` | the table of flow runs, their records and pictures |
-| `views/` | hand-off views of run r13: LEF abstract, Liberty per corner (written with the flow's SDC), scan chain definition; the GDS, final netlist and SPEF are rebuilt by `make signoff` under `build/flow/results` and not committed |
+| `views/` | hand-off views of run r23: LEF abstract, Liberty per corner (written with the mission-mode SDC), scan chain definition; the GDS, final netlist and SPEF are rebuilt by `make signoff` under `build/flow/results` and not committed |
 | `svf/` | the BIST sequence for the chip's TAP chain and its generator |
-| `scripts/` | the floorplan check and the project's own scan, netlist and physical checks |
+| `scripts/` | the floorplan check and the project's own scan, netlist and physical checks, and the timing-view writer |
+| `formal/` | the proofs of the TAP reset by TMS alone |
