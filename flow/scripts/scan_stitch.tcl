@@ -228,6 +228,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 953 "Chain $chain starts and ends on a synchronizer's first stage."
   }
 
+  # A first stage may feed only its own second stage, so the second stage
+  # follows it in the chain: at r23 a chain went from u_rst_ctl_sync.stage1
+  # into a lockup latch, and the sign-off check 'crossings' failed.
+  for {set position 0} {$position < [llength $members]} {incr position} {
+    set name [[lindex $members $position 3] getName]
+    if {![regexp $first_stage $name]} {
+      continue
+    }
+    # The second stage is the flop whose D the first stage drives; synthesis
+    # may have given it another register's name.
+    set second ""
+    foreach load [[[[lindex $members $position 3] findITerm Q] getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        set second [$load getInst]
+      }
+    }
+    set found [expr {$second eq "" ? -1 : [lsearch -exact -index 3 $members $second]}]
+    if {$found < 0} {
+      utl::warn FLW 954 "Chain $chain holds $name but not the flop that it feeds, so the two stay apart."
+      continue
+    }
+    if {$found != $position + 1} {
+      set member [lindex $members $found]
+      set members [lreplace $members $found $found]
+      if {$found < $position} {
+        incr position -1
+      }
+      set members [linsert $members [expr {$position + 1}] $member]
+    }
+  }
+  if {[regexp $first_stage [[lindex $members end 3] getName]]} {
+    utl::error FLW 953 "Chain $chain ends on a synchronizer's first stage."
+  }
+
   set port [$block findBTerm "scan_in\[$chain\]"]
   set previous_net [$port getNet]
   if {$previous_net eq "NULL"} {
