@@ -65,7 +65,7 @@ placement, equiv, grid, macros    pass
 bench, coverage, mutants          pass
 gatesim, rtl                      pass
 power, ir, corners, parasitics    pass
-sdc, constrained                  pass
+sdc, constrained, exceptions     pass
 slack                             open: setup -4.63 ns, recovery -3.77 ns, hold -0.06 ns
 clocks                            open: clock-pin slew 976 ps at typical, 138 pins over
 electrical                        open: 567 slew and 394 capacitance pins over, no fanout
@@ -74,7 +74,10 @@ antenna                           open: 336 nets
 lvs                               open: 54 shorts
 crossings                         fail: the scan chain runs from the ``rst_ctl_n``
                                   synchronizer's first stage into a lockup latch
-drc, and the checks after it      not finished when the record was written
+drc                               not finished: two deck parts still running; the back-end
+                                  deck found 221 markers (M2.b 124, M4.b 48), the front-end,
+                                  well and four other parts none
+levels, goals, faults, record     not reached when the record was written
 ================================  ===================================================
 
 ========================  ===========================================================
