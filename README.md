@@ -13,10 +13,10 @@ an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block wi
 ![Routed design, run r23](runs/r23_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit a4007da, with two
-later changes to the TAP (see RTL freeze). Run r23, `make signoff` on commit
-52e888a's flow from a clean clone, took it through the clock tree, routing and GDS
-and into the complete sign-off run, every mode at the slow, typical and fast
-corners. That run was still in its DRC deck when these figures were taken, and it
+later changes to the TAP (see RTL freeze). Run r23, `make signoff` with the flow
+of commit 52e888a, continued from run r22's clock tree in a clean clone, took it
+through routing and GDS and into the complete sign-off run, every mode at the
+slow, typical and fast corners. That run was still in its DRC deck when these figures were taken, and it
 fails in any case. Every item that fails is listed in `signoff/pending` with its
 figure. Against run r13 the new floorplan cut the router's violations from 14,483
 to 2,075 and hold from -0.43 to -0.06 ns, but the clock tree, which met its
