@@ -55,7 +55,14 @@ much longer was not traced in this run.
 Sign-off
 --------
 
-The sign-off run was still in its DRC deck when this record was written.
+The sign-off run took 55 minutes, most of it in the DRC deck, and ended::
+
+    SIGNOFF FAIL levin_l1d (not signed off): 20 passed; failed: crossings; open: routing,
+    antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+    levels, faults, record
+
+It wrote its figures to ``runs/signoff.csv`` (``--record``). In shift and capture,
+hold also misses by 0.42 ns at the ``rst_ctl_n`` input of its synchronizer.
 
 ================================  ===================================================
 check                             result
@@ -74,10 +81,10 @@ antenna                           open: 336 nets
 lvs                               open: 54 shorts
 crossings                         fail: the scan chain runs from the ``rst_ctl_n``
                                   synchronizer's first stage into a lockup latch
-drc                               not finished: two deck parts still running; the back-end
-                                  deck found 221 markers (M2.b 124, M4.b 48), the front-end,
-                                  well and four other parts none
-levels, goals, faults, record     not reached when the record was written
+drc                               open: 221 markers in the metal layers (M2.b 124, M4.b 48),
+                                  none in the front-end, well and other decks
+goals                             pass
+levels, faults, record            not applicable (record written)
 ================================  ===================================================
 
 ========================  ===========================================================

@@ -16,9 +16,9 @@ The design is **not signed off**. The RTL is frozen at commit a4007da, with two
 later changes to the TAP (see RTL freeze). Run r23, `make signoff` with the flow
 of commit 52e888a, continued from run r22's clock tree in a clean clone, took it
 through routing and GDS and into the complete sign-off run, every mode at the
-slow, typical and fast corners. That run was still in its DRC deck when these figures were taken, and it
-fails in any case. Every item that fails is listed in `signoff/pending` with its
-figure. Against run r13 the new floorplan cut the router's violations from 14,483
+slow, typical and fast corners. Its verdict is SIGNOFF FAIL: 20 checks pass, crossings fails, and
+routing, antenna, DRC, LVS, slack, clocks and electrical are open. Every item that
+fails is listed in `signoff/pending` with its figure. Against run r13 the new floorplan cut the router's violations from 14,483
 to 2,075 and hold from -0.43 to -0.06 ns, but the clock tree, which met its
 targets on estimated parasitics, came out 0.7 ns later and 1.47 ns wide on the
 routed wires, and setup, recovery and slew still miss (record r23).
@@ -46,7 +46,7 @@ means the figure has not been measured.
 | TopMetal2 in the block | none | none | r23, 52e888a |
 | global-route overflow | none | 1,799 | r23, 52e888a |
 | detailed-route violations | none | 2,075 (2,149 sign-off markers, 456 shorts) | r23, 52e888a |
-| sign-off, every mode and corner | SIGNOFF PASS | no verdict yet: slack, clocks, electrical, routing, antenna and LVS open, crossings fails; the DRC deck had not finished when the figures were taken; 19 other checks pass | r23, 52e888a |
+| sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; crossings fails; routing, antenna, DRC (221 metal-layer markers), LVS (54 shorts), slack, clocks and electrical open; goals pass | r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
