@@ -99,7 +99,7 @@ phys-clock                fail: clk up to 4.602 ns, skew 1.473 ns (slow)
 phys-slew                 pass (reported only; worst 1.575 ns at the clk_ctl mux input)
 phys-holdarea             pass: 1,154 hold buffers, 19,028 um2, 1.86%
 phys-tm2, phys-util       pass: no TopMetal2; starting utilization 52.98%
-phys-ir                   runs after the sign-off run, not reached
+phys-ir                   pass: 0.89% (VSS) at the workload, 0.35% at scan shift
 ========================  ===========================================================
 
 What comes next
