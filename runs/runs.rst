@@ -76,6 +76,9 @@ r18    c290702, --        global route     --        --      void      --       
 r19    c290702, --        global route     --        --      void      --          r18, east channel 68 um, west 42 um
 r20    c290702, --        global route     --        --      13,677    --          r19, Metal2 held back everywhere
 r21    c290702, --        global route     --        --      1,839     --          r20, channels at 30% density (kept)
+r14    e9cc838, e9cc838   detailed route   --        --      13,853    29,864      make signoff on a clean clone with r13's
+                                                                                   floorplan; stopped after the antenna round
+                                                                                   to free cores for r22
 r22    c290702, 7b575d9   global route     -0.24     524     1,799     --          make signoff on a clean clone; stopped in
                                                                                    the antenna round; record r22
 r23    c290702, 52e888a   GDS, sign-off    -0.24     535     1,799     2,075       r22's tree, no antenna repair, nine

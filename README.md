@@ -16,12 +16,13 @@ The design is **not signed off**. The RTL is frozen at commit a4007da, with two
 later changes to the TAP (see RTL freeze). Run r23, `make signoff` with the flow
 of commit 52e888a, continued from run r22's clock tree in a clean clone, took it
 through routing and GDS and into the complete sign-off run, every mode at the
-slow, typical and fast corners. Its verdict is SIGNOFF FAIL: 20 checks pass, crossings fails, and
-routing, antenna, DRC, LVS, slack, clocks and electrical are open. Every item that
-fails is listed in `signoff/pending` with its figure. Against run r13 the new floorplan cut the router's violations from 14,483
-to 2,075 and hold from -0.43 to -0.06 ns, but the clock tree, which met its
-targets on estimated parasitics, came out 0.7 ns later and 1.47 ns wide on the
-routed wires, and setup, recovery and slew still miss (record r23).
+slow, typical and fast corners. Its verdict is SIGNOFF FAIL: 20 checks pass,
+crossings fails, and routing, antenna, DRC, LVS, slack, clocks and electrical are
+open. Every item that fails is listed in `signoff/pending` with its figure.
+Against run r13 the new floorplan cut the router's violations from 14,483 to 2,075
+and hold from -0.43 to -0.06 ns, but the clock tree, which met its targets on
+estimated parasitics, came out 0.7 ns later and 1.47 ns wide on the routed wires,
+and setup, recovery and slew still miss (record r23).
 
 ## Targets and results
 
@@ -50,8 +51,8 @@ means the figure has not been measured.
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
-something. The bench, coverage and mutant figures come from the landing checks on
-a clean clone.
+something. The bench figures come from `make bench` on the RTL of c290702, the
+coverage percentages from the landing checks of a4007da, and the rest from r23.
 
 ## What is needed
 
@@ -72,8 +73,8 @@ check and the floorplan check, and ends with a line `ci: N passed, N failed`.
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS, the
 chain definition, the complete `signoff run`, and then the project's own checks,
 each counted. From the tree on, run r23 took 44 minutes to the global route with
-its repair, 57 for detailed routing and a few for the finishing stages, and the
-sign-off run takes about two hours more. `make signoff SIGNOFF_ARGS=--record`
+its repair, 57 for detailed routing and a few for the finishing stages, and its
+sign-off run 56 minutes more. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the check `record` compares against.
 
 | command | what it does |
