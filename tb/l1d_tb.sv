@@ -408,6 +408,13 @@ module l1d_tb;
     scan_in <= 12'($urandom);
   end
 
+  // scan_en is 1 only in scan shift, with test_mode at 1 (specification,
+  // modes); the implementation constraints rely on it to leave the shift paths
+  // untimed at clk.
+  always @(posedge clk)
+    if (scan_en === 1'b1 && test_mode !== 1'b1)
+      fail($sformatf("scan_en high at a clk edge at %t with test_mode %b", $realtime, test_mode));
+
   always @(lsu_req_ready)
     if (scan_clocked && $realtime - scan_edge > 0.5)
       fail($sformatf("lsu_req_ready changed to %b at %t in test mode, %0.2f ns after the last clk_scan edge",

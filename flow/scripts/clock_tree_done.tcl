@@ -72,6 +72,15 @@ foreach pass {1 2} {
 global_connect
 
 # Repair
+# The kit's flow settings let the repair here swap a cell only for one of the
+# same footprint (MATCH_CELL_FOOTPRINT), which rules out most upsizing: at
+# r52 the tree's repair resized 71 cells and left 0.30 ns. The detailed
+# placement below legalizes any cell that grows, so the repair may size
+# freely. Setup on the global routes reads about 0.6 ns worse than here (r52:
+# the worst functional endpoint went from -0.27 to -2.1 ns before the repair
+# there), and that repair is slow, so this one works to a margin of 0.2 ns.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+set ::env(SETUP_SLACK_MARGIN) 0.2
 source $::env(LEVIN_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
@@ -80,21 +89,32 @@ repair_timing_helper
 # repair_timing can string buffers in series on a side path and then give up
 # on it: at r12 nineteen sat in a row on the path to lsu_req_ready. Every
 # rebuffer fed by another rebuffer is removed and timing is repaired again,
-# which took the mission mode from -0.60 to -0.12 ns on r12's tree. The list
-# is never empty here, since remove_buffers without names strips every buffer.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-    lappend chained [$inst getName]
+# which took the mission mode from -0.60 to -0.12 ns on r12's tree. The repair
+# after a removal can string a chain anew (30 buffers before
+# u_miss.s4_wait_index at r48, where one removal was made), so removal and
+# repair repeat until no chain is left, at most three times. The list is never
+# empty when removed, since remove_buffers without names strips every buffer.
+proc ::levin_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
   }
+  return $chained
 }
-puts "rebuffer chains: [llength $chained] buffers removed"
-if {[llength $chained]} {
+for {set round 1} {$round <= 3} {incr round} {
+  set chained [::levin_rebuffer_chains]
+  puts "rebuffer chains, round $round: [llength $chained] buffers removed"
+  if {![llength $chained]} break
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper
+}
+if {$round > 3} {
+  puts "rebuffer chains after three rounds: [llength [::levin_rebuffer_chains]] buffers left in chains"
 }
 detailed_placement
 check_placement -verbose

@@ -4,11 +4,34 @@
 # GLOBAL_ROUTE_SLACK_LIMIT of closing; otherwise the repair's estimates are not
 # what the router will have to meet. The failing database is kept for reading.
 set limit $::env(GLOBAL_ROUTE_SLACK_LIMIT)
-estimate_parasitics -global_routing
-set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-utl::info FLW 975 [format "Global routes: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, gate at %.2f ns" \
-  $setup [expr {[sta::total_negative_slack_cmd max] * 1e9}] $hold $limit]
+proc ::levin_route_timing {limit} {
+  estimate_parasitics -global_routing
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  utl::info FLW 975 [format "Global routes: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, gate at %.2f ns" \
+    $setup [expr {[sta::total_negative_slack_cmd max] * 1e9}] $hold $limit]
+  list $setup $hold
+}
+lassign [::levin_route_timing $limit] setup hold
+
+# Second repair
+# The stage's repair reads the routes once, and the nets that it buffered or
+# moved are routed again after it, so what it leaves is read afresh. Where
+# that misses the gate, one more repair runs on the new routes, the changed
+# nets are routed again, and the antenna repair is repeated on them.
+if {$setup < $limit || $hold < $limit} {
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
+  if {!$::env(SKIP_ANTENNA_REPAIR) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+    check_placement -verbose
+    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+  }
+  lassign [::levin_route_timing $limit] setup hold
+}
+
 if {$setup < $limit || $hold < $limit} {
   report_checks -path_delay max -group_path_count 20 -format end
   report_checks -path_delay min -group_path_count 20 -format end
