@@ -313,6 +313,8 @@ Each chain starts and ends on a rising-edge flop of the ``clk_scan`` tree, so a
 chip that joins our chains to chains on another tree adds its own lockup latch
 there. ``test_mode`` is held at 1 for the whole test and at 0 in mission mode.
 ``scan_en`` is 1 to shift and 0 to capture, and it also opens every clock gate.
+It must be 0 whenever ``test_mode`` is 0: the block's implementation leaves the
+scan data inputs untimed for setup at ``clk`` and ``clk_ctl``.
 Shift and capture run at up to 25 MHz on ``clk_scan``. The TAP stays on ``tck``
 and is not scanned.
 
