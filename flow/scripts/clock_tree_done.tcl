@@ -81,6 +81,8 @@ global_connect
 # there), and that repair is slow, so this one works to a margin of 0.2 ns.
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.2
+# The scan shift paths leave clk's timing from here on (flow.sdc).
+set ::levin_scan_paths_false 1
 source $::env(LEVIN_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper

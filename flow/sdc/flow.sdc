@@ -17,8 +17,15 @@ source [file join $sdc_dir ports.sdc]
 # sign-off need no such line, since func and capture hold scan_en at 0 and
 # shift has no clk. The RTL testbench asserts that scan_en is never 1 while
 # test_mode is 0.
+# The paths are named by their ends: clk_scan is exclusive with clk and
+# clk_ctl here, so a path from clk or clk_ctl to an SCD pin is captured by one
+# of them. The exception multiplies the timing tags on every clock pin: the
+# tree stage's skew passes, which read each clock pin's arrivals path by path,
+# took 30 s a pass on r52's tree without it and had not ended after 5 minutes
+# with it. The tree stage therefore sets levin_scan_paths_false only for its
+# repair, after the skew passes, and the constraints that it writes carry the
+# exception to the later stages.
 set scan_data_pins [get_pins -quiet */SCD]
-if {[llength $scan_data_pins]} {
-  set_false_path -setup -from [get_clocks {clk clk_ctl}] -through $scan_data_pins \
-    -to [get_clocks {clk clk_ctl}]
+if {[info exists ::levin_scan_paths_false] && [llength $scan_data_pins]} {
+  set_false_path -setup -from [get_clocks {clk clk_ctl}] -to $scan_data_pins
 }
