@@ -5,8 +5,8 @@
 # enable path: the replay queue's gates (146 registers each) missed by 0.27 ns
 # after the tree at r52 and by 0.21 ns on the global routes, with their clock
 # at 1.29 to 1.56 ns against about 2.0 ns at the registers. The capture gates
-# of the read data drive 80 registers along a macro's 784 um pin edge, which
-# r23's routed tree reached 976 ps late at typical. Each gate whose registers
+# of the read data drive 80 registers along a macro's 784 um pin edge, where
+# r23's routed tree had a 976 ps clock edge at typical. Each gate whose registers
 # number more than 40 or spread wider than 600 um (width plus height) is
 # therefore repeated: its registers are halved by place across their longer
 # side until each group meets both bounds, and every group gets its own copy
