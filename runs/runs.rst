@@ -141,4 +141,17 @@ r52    c290702, 8aaa6fb   global route     -0.30     504     0         --       
 r53    c290702, --        global route     --        --      251       --          r48's tree, clock nets on Metal2 too, round
                                                                                    20 (2 threads)
 r54    c290702, --        global route     --        --      34        --          r53 and Metal2 adjustment 0.2, round 20
+r55    c290702, d79827b   global route     -0.10     504     0         --          make finish on 8aaa6fb's floorplan (3
+                                                                                   threads), placement equal to r52's; shift
+                                                                                   paths off clk, free sizing and 0.2 ns margin
+                                                                                   in the tree's repair, chains removed in
+                                                                                   rounds; 0 overflow after the tree; on the
+                                                                                   global routes after two repairs setup
+                                                                                   -1.040 (data_q[106]), hold +0.050; timing
+                                                                                   gate stopped it; record r56
+r56    c290702, 1eb6f7a   global route     +0.21     42      0         --          r55 with the clock gates split by place
+                                                                                   (162 copies); 0 overflow; on the global
+                                                                                   routes after two repairs setup -0.918
+                                                                                   (data_q[78]), hold +0.050; timing gate
+                                                                                   stopped it; record r56
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

@@ -40,10 +40,19 @@ cells in the pocket beside tag 1. On that plan (trial r52, 3 threads) the
 global route after the tree ended without overflow and without
 `-allow_congestion`, with 7.14 m of wire, against 2,322 of overflow for the
 same flow with the column at the east edge (r35). After the flow's repair on
-the global routes, setup misses by 0.615 ns (TNS -3.32 ns, about 20 endpoints)
-and hold by 0.082 ns, so the timing gate before detailed routing (0.2 ns)
-stopped r52, and no routed design exists on this floorplan; the table below
-still gives r23's figures where a later run did not measure them.
+the global routes, setup missed by 0.615 ns and hold by 0.082 ns, so the timing
+gate before detailed routing (0.2 ns) stopped r52.
+
+Runs r55 and r56 took the committed flow through the tree and the global route
+(3 threads). The flow no longer times scan shift paths at `clk`, the tree's
+repair sizes freely to a 0.2 ns margin, and from r56 on every clock gate with
+more than 40 registers or 600 um of spread is split by place. Both global
+routes ended without overflow. After two repairs on the global routes, setup
+misses by 1.040 ns (r55) and 0.918 ns (r56), at read-data capture registers
+that placement put near the spine, so their nets from the macros go round the
+rows (record r56). Hold meets. The timing gate stopped both, so no routed
+design exists on this floorplan; the table below still gives r23's figures
+where a later run did not measure them.
 
 ## Targets and results
 
@@ -66,7 +75,8 @@ means the figure has not been measured.
 | hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
 | static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
 | TopMetal2 in the block | none | none | r23, 52e888a |
-| global-route overflow | none | 0 after the tree, without `-allow_congestion` (7.14 m of wire) | trial r52 (3 threads), floorplan of 8aaa6fb |
+| global-route overflow | none | 0 after the tree, without `-allow_congestion` (7.13 m of wire) | r56 (3 threads), 1eb6f7a; also r55, d79827b, and trial r52 |
+| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | -0.918 ns (data_q[78]); hold +0.050 ns | r56, 1eb6f7a |
 | detailed-route violations | none | 2,075 (2,149 sign-off markers, 456 shorts) | r23, 52e888a |
 | sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; crossings fails; routing, antenna, DRC (221 metal-layer markers), LVS (54 shorts), slack, clocks and electrical open; goals pass | r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
