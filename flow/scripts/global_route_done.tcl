@@ -35,6 +35,8 @@ if {$setup < $limit || $hold < $limit} {
 if {$setup < $limit || $hold < $limit} {
   report_checks -path_delay max -group_path_count 20 -format end
   report_checks -path_delay min -group_path_count 20 -format end
+  # The worst paths in full, with each net's load, read on the global routes
+  report_checks -path_delay max -group_path_count 8 -fields {slew cap fanout net} -digits 3
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt-timing.odb
   utl::error FLW 976 [format "Timing on the global routes misses by more than %.2f ns; no detailed route." [expr {-$limit}]]
 }
