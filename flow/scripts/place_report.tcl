@@ -21,10 +21,13 @@ report_checks -path_delay min -group_path_count 20 -format end >> $reports/place
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.rpt
 
 # Congestion
-# The placed design is routed globally once, only to measure overflow.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+# The placed design is routed globally once, only to measure overflow, with
+# the layer settings and rounds of the flow's global route, so that its figure
+# compares with the route after the tree. A flat 0.3 adjustment, used here
+# before, gave 4,451 on r52's placement, where the flow's settings gave none
+# after the tree.
+source [file join [file dirname [info script]] global_route_layers.tcl]
+global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $reports/place_congestion.rpt -verbose
 
 # Pictures
 set options {}
