@@ -321,6 +321,8 @@ corner::
     wns max -0.16
     worst slack min -0.65
 
-Its own global route, which still uses a flat adjustment of 0.3 on Metal2 to
+Its own global route, which then used a flat adjustment of 0.3 on Metal2 to
 Metal5 and not the flow's layer settings, overflowed by 4,451 on this
 placement; that figure does not compare with the flow's global route above.
+Since commit 5d497c8 the report routes with the flow's settings; it has not
+been run on r52's placement since.
