@@ -69,7 +69,7 @@ means the figure has not been measured.
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
 | RTL coverage, lines and branches | 90% each | 98.8% / 96.3% (landing checks); sign-off coverage passes | landing checks a4007da; r23, 52e888a |
-| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20: the check now keeps mutant 28 as a survivor on unchanged inputs, where it caught 26 of 30 before (listed with `tool:` in `signoff/pending`); six survivors argued equivalent in `tb/README.rst`, one (100) open | `signoff run --only mutants` on c8b87a7 and on 5d497c8 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20: the check now keeps mutant 28 as a survivor on unchanged inputs, where it caught 26 of 30 before (listed with `tool:` in `signoff/pending`); six survivors argued equivalent in `tb/README.rst`, one (100) open | `signoff run --only mutants` on c8b87a7 and on f990a37 |
 | clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | slow corner: clk 3.129 to 4.602 ns, skew 1.473 ns; typical 2.233 to 3.269 ns, skew 1.036 ns (phys-clock fails) | r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
 | hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
