@@ -1,4 +1,4 @@
-Runs r55 and r56: timing on the global routes of the current floorplan
+Runs r55 to r57: timing on the global routes of the current floorplan
 =====================================================================
 
 Both runs take the RTL of c290702 on the floorplan of 8aaa6fb through the clock
@@ -134,11 +134,42 @@ to follow it. The ``u_miss.address`` and ``tag_q[73]`` paths of r56 were read
 on placement parasitics only (1.45 and 1.12 ns of slack there). Their nets
 show no such detour by guide count, so their cause is not found yet.
 
+Trial r57: capture registers moved to their pins
+------------------------------------------------
+
+r57 tried the first remedy in the bluntest form, in a separate work tree on
+r56's flow. After global placement, each of the 800 registers whose D pin a
+macro's A_DOUT pin drives was moved to that pin's x, two to six rows into the
+channel that the pins face, ahead of the split and the stitch; detailed
+placement then legalized them (on r56's global placement the same move
+legalized with 4.1 um of mean and 164 um of largest displacement)::
+
+    [INFO FLW-0961] Capture registers: 800 moved beside the read-data pins of 14 macros.
+    [INFO DPL-0022] HPWL after           4978493.0 u
+
+The placed wire grew from 4,458,438 um to 4,978,493 um (12%), since the
+registers' loads stayed where global placement had put them. The tree's repair
+ended at +0.018 ns with 462 hold buffers. The global route after the tree
+overflowed::
+
+    Total          2171636        901052           41.49%            10 /  8 / 3381
+    [INFO GRT-0018] Total wirelength: 7939879 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 3,348 units of overflow in the router's report, 2,584 lie between y 900
+and 1,200 um (rows N3 and N2 and the north data channel), 3,181 east of
+x 1,400 um, and 2,981 in tiles that have no capacity on the layer. Moving the registers after placement drew their loads' nets across
+those rows in place of the read data, so the crossing count did not fall. r57
+is recorded and not kept: its script was not committed.
+
 What follows
 ------------
 
-- Each macro's capture registers go beside its pin edge, in the channel that
-  the pins face, so that the read data crosses the rows after the register.
+- Each macro's capture registers belong beside its pin edge, in the channel that
+  the pins face, so that the read data crosses the rows after the register, but
+  placed before global placement (a region for each macro's registers, or fixed
+  places with their loads free), so that the placer arranges their loads around
+  them; a move after placement overflowed (r57).
 - The gate's failing reads print full paths with nets, so that the global
   routes' figures can be read from the stage's own log.
 - The split of the clock gates stays (r56): it met the tree's margin and cut the

@@ -154,4 +154,8 @@ r56    c290702, 1eb6f7a   global route     +0.21     42      0         --       
                                                                                    routes after two repairs setup -0.918
                                                                                    (data_q[78]), hold +0.050; timing gate
                                                                                    stopped it; record r56
+r57    c290702, --        global route     +0.02     462     3,381     --          r56 with the 800 read-data capture
+                                                                                   registers moved beside their macro pins
+                                                                                   after global placement; placed wire +12%;
+                                                                                   overflow in rows N3 and N2; record r56
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

@@ -50,7 +50,8 @@ more than 40 registers or 600 um of spread is split by place. Both global
 routes ended without overflow. After two repairs on the global routes, setup
 misses by 1.040 ns (r55) and 0.918 ns (r56), at read-data capture registers
 that placement put near the spine, so their nets from the macros go round the
-rows (record r56). Hold meets. The timing gate stopped both, so no routed
+rows (record r56). Hold meets. Moving those registers beside their macros
+after placement overflowed the global route by 3,381 (trial r57). The timing gate stopped both, so no routed
 design exists on this floorplan; the table below still gives r23's figures
 where a later run did not measure them.
 
