@@ -70,7 +70,7 @@ means the figure has not been measured.
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
 | RTL coverage, lines and branches | 90% each | 98.8% / 96.3% (landing checks); sign-off coverage passes | landing checks a4007da; r23, 52e888a |
-| mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20: the check now keeps mutant 28 as a survivor on unchanged inputs, where it caught 26 of 30 before (listed with `tool:` in `signoff/pending`); six survivors argued equivalent in `tb/README.rst`, one (100) open | `signoff run --only mutants` on c8b87a7 and on f990a37 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced); other runs on unchanged inputs kept 28 as a survivor, 25 of 30 (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | landing check of 3203bb7; 25 of 30 on c8b87a7, f990a37 and 095d5da |
 | clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | slow corner: clk 3.129 to 4.602 ns, skew 1.473 ns; typical 2.233 to 3.269 ns, skew 1.036 ns (phys-clock fails) | r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
 | hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
@@ -144,9 +144,11 @@ each fails when it cannot run, and each was seen to fail on the bad inputs of
 | `phys-tm2`, `phys-util` | no TopMetal2 in the GDS; starting utilization 53% |
 | `handoff` | every hand-off view rebuilt from the final database, present and not empty; pins on the specification's edges, five supply taps per rail on each of the north and south edges, obstructions up to TopMetal1; corners in order; the budgets of the specification in each mode's SDC; 12 chains; the SVF replayed on the hand-off netlist (bad inputs: `make handoff-selftest`) |
 
-One item of `signoff` is open as the command's own: its mutant check kept
-mutant 28 as a survivor on commit c8b87a7, which it had passed at 26 of 30
-before, and now fails at 25 of 30 (`tool:` row in `signoff/pending`). In its
+One item of `signoff` is open as the command's own: its mutant check gives
+different verdicts on unchanged inputs. It kept mutant 28 as an undecided
+survivor in four runs (25 of 30) and proved it equivalent in the landing check
+of 3203bb7 (26 of 30), so the verdict turns on whether that proof ends in time
+(`tool:` row in `signoff/pending`). In its
 place stand the written argument that the mutant changes no output and its
 replay on the bench, where all 11 runs pass (`tb/README.rst`, Mutants).
 
