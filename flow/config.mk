@@ -64,6 +64,7 @@ export POST_PDN_TCL = $(LEVIN_FLOW)/scripts/supply_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Placement
+export PRE_GLOBAL_PLACE_TCL = $(LEVIN_FLOW)/scripts/capture_fix.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVIN_FLOW)/scripts/global_place_done.tcl
 export POST_RESIZE_TCL = $(LEVIN_FLOW)/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
