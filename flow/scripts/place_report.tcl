@@ -22,12 +22,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 
 # Congestion
 # The placed design is routed globally once, only to measure overflow, with
-# the layer settings and rounds of the flow's global route, so that its figure
-# compares with the route after the tree. A flat 0.3 adjustment, used here
+# the layer settings and arguments of the flow's global route
+# (global_route_layers.tcl, GLOBAL_ROUTE_ARGS), so that its figure compares
+# with the route after the tree. A flat 0.3 adjustment, used here
 # before, gave 4,451 on r52's placement, where the flow's settings gave none
 # after the tree.
 source [file join [file dirname [info script]] global_route_layers.tcl]
-global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $reports/place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Pictures
 set options {}
