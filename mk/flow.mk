@@ -37,10 +37,10 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl $(wildcard flo
 FLOORPLAN_INPUTS = $(addprefix flow/scripts/,plan.tcl outline.tcl scan_replace.tcl pins.tcl \
   tracks.tcl route_layers.tcl macros.tcl rows.tcl pdn.tcl supply_pins.tcl \
   macro_blockages.tcl)
-PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,capture_fix.tcl global_place_done.tcl clock_gate_split.tcl scan_stitch.tcl reset_tree.tcl \
+PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,capture_fix.tcl global_place_done.tcl clock_gate_split.tcl split_by_place.tcl scan_stitch.tcl reset_tree.tcl \
   connect_supplies.tcl)
 CTS_INPUTS = flow/config_cts.mk $(addprefix flow/scripts/,clock_tree_done.tcl clock_fanout.tcl clock_balance.tcl \
-  clock_taps.tcl)
+  clock_taps.tcl split_by_place.tcl)
 ROUTE_INPUTS = flow/config_route.mk flow/scripts/global_route_layers.tcl flow/scripts/global_route_done.tcl
 ECO_INPUTS = flow/scripts/eco.tcl flow/config_route.mk
 FINISH_INPUTS = flow/config_route.mk

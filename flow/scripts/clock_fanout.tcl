@@ -10,30 +10,7 @@ proc ::levin_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc ::levin_location {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  list $x $y
-}
-
-# Halve a group across its longer side until every part holds eight or fewer
-# within the given span (database units, width plus height)
-proc ::levin_split {loads span} {
-  set xs [lmap load $loads {lindex [::levin_location $load] 0}]
-  set ys [lmap load $loads {lindex [::levin_location $load] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] == 1 || ([llength $loads] <= 8 && $width + $height <= $span)} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -command [list ::levin_compare $axis] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  concat [::levin_split [lrange $sorted 0 $half-1] $span] [::levin_split [lrange $sorted $half end] $span]
-}
-
-proc ::levin_compare {axis a b} {
-  expr {[lindex [::levin_location $a] $axis] - [lindex [::levin_location $b] $axis]}
-}
+source [file join [file dirname [info script]] split_by_place.tcl]
 
 # Every net from the clock ports down through buffers, gates and muxes
 proc ::levin_clock_nets {} {
@@ -85,10 +62,10 @@ proc ::levin_nearest_load {loads} {
 proc ::levin_buffer_groups {net loads index {cell sg13g2_buf_16}} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set span [expr {200 * $units}]
-  set groups [::levin_split $loads $span]
+  set groups [::levin_split $loads 8 $span]
   while {[llength $groups] > 8} {
     set span [expr {$span * 2}]
-    set groups [::levin_split $loads $span]
+    set groups [::levin_split $loads 8 $span]
   }
   foreach group $groups {
     lassign [::levin_nearest_load $group] load_x load_y

@@ -13,29 +13,7 @@
 # of the gate at its centre, on the same clock, enable and test enable. Each
 # copy is a clock branch of its own for the scan stitch that follows.
 
-proc ::levin_split_location {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  list $x $y
-}
-
-proc ::levin_split_compare {axis a b} {
-  expr {[lindex [::levin_split_location $a] $axis] - [lindex [::levin_split_location $b] $axis]}
-}
-
-proc ::levin_split_groups {loads most span} {
-  set xs [lmap load $loads {lindex [::levin_split_location $load] 0}]
-  set ys [lmap load $loads {lindex [::levin_split_location $load] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 1 || ([llength $loads] <= $most && $width + $height <= $span)} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -command [list ::levin_split_compare $axis] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  concat [::levin_split_groups [lrange $sorted 0 $half-1] $most $span] \
-    [::levin_split_groups [lrange $sorted $half end] $most $span]
-}
+source [file join [file dirname [info script]] split_by_place.tcl]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -52,11 +30,11 @@ foreach gate [$block getInsts] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {![llength $loads]} continue
-  set groups [::levin_split_groups $loads $split_most $split_span]
+  set groups [::levin_split $loads $split_most $split_span]
   set index 0
   foreach group $groups {
-    set xs [lmap load $group {lindex [::levin_split_location $load] 0}]
-    set ys [lmap load $group {lindex [::levin_split_location $load] 1}]
+    set xs [lmap load $group {lindex [::levin_location $load] 0}]
+    set ys [lmap load $group {lindex [::levin_location $load] 1}]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     if {$index == 0} {
