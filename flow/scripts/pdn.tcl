@@ -23,11 +23,23 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Each net every 37.8 um, so that both reach the rails of every channel that is
 # at least 42 um wide, the east and west channels beside the macros included.
 # The straps stay 4 um wide, although they cover only 21% of TopMetal1 against
-# the kit's global minimum of 25%: at 5 um their via stacks took 6% of the
-# global router's Metal2 and Metal4 capacity (r27), which the channels need.
+# the kit's global minimum of 25%: at 5 um their via stacks, then as wide as
+# the strap, took 6% of the global router's Metal2 and Metal4 capacity (r27),
+# which the channels need. The stacks are now narrow (below), so wider straps
+# would cost no such capacity; that is not yet tried.
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 14.9 -pitch 37.8 -offset 4.0 \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail's stack to TopMetal1 takes two cuts a layer. With a cut array as
+# wide as the strap (ten cuts a layer, 3.98 um), the 15,000 stacks blocked
+# Metal2 to Metal4 for 4 um under every strap, a fifth of the vertical room:
+# at r58 the tiles under the straps held 9 of the 24 vertical tracks of an
+# open tile, and the column overflowed across its width at the spine's edge. A
+# stack carries the current of the cells within 19 um of one rail, a few
+# microamperes, so two cuts a layer are far beyond its need. With two, the
+# global router's Metal2 and Metal4 grew by 22% and the column at the spine's
+# edge routed without overflow (r62); one cut would leave pads of 0.29 by 0.29
+# um, under the kit's minimum metal area of 0.144 um2.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grids
 # Each macro takes two Metal5 pairs: VDD over the VDD! band on the pin side
