@@ -158,4 +158,26 @@ r57    c290702, --        global route     +0.02     462     3,381     --       
                                                                                    registers moved beside their macro pins
                                                                                    after global placement; placed wire +12%;
                                                                                    overflow in rows N3 and N2; record r56
+r58    c290702, dd3a167   global route     +0.16     451     481       --          r56 with the 832 capture registers fixed
+                                                                                   beside their pins during global placement
+                                                                                   (3 threads, as r59 to r61; placed wire
+                                                                                   4.54 m against 4.55); overflow across the
+                                                                                   column at the spine's edge and over way 1;
+                                                                                   record r58
+r59    c290702, --        clock tree       --        --      --        --          r58 with the column beside the two bands
+                                                                                   next to the spine filled to 40% and the
+                                                                                   pocket beside tag 0 blocked; placed wire
+                                                                                   5.19 m; stopped in the tree's repair at
+                                                                                   -1.31; record r58
+r60    c290702, --        clock tree       --        --      --        --          r59 at 30%; placed wire 5.22 m; stopped in
+                                                                                   the tree's repair at -1.45; record r58
+r61    c290702, --        global route     +0.20     542     971       --          r58 with the pocket beside tag 0 blocked;
+                                                                                   placed wire 4.58 m; record r58
+r62    c290702, 1a2cda1   global route     -0.26     419     583       --          r58 with the rails' via stacks to TopMetal1
+                                                                                   at two cuts a layer; Metal2 and Metal4
+                                                                                   +22%; column at the spine's edge clear;
+                                                                                   overflow at the north data channel's east
+                                                                                   mouth (3 threads); record r58
+r63    c290702, --        floorplan        --        --      --        --          r62 at one cut a layer; pads under the
+                                                                                   minimum metal area, stopped; record r58
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================
