@@ -48,12 +48,23 @@ Runs r55 and r56 took the committed flow through the tree and the global route
 repair sizes freely to a 0.2 ns margin, and from r56 on every clock gate with
 more than 40 registers or 600 um of spread is split by place. Both global
 routes ended without overflow. After two repairs on the global routes, setup
-misses by 1.040 ns (r55) and 0.918 ns (r56), at read-data capture registers
+missed by 1.040 ns (r55) and 0.918 ns (r56), at read-data capture registers
 that placement put near the spine, so their nets from the macros go round the
-rows (record r56). Hold meets. Moving those registers beside their macros
-after placement overflowed the global route by 3,381 (trial r57). The timing gate stopped both, so no routed
-design exists on this floorplan; the table below still gives r23's figures
-where a later run did not measure them.
+rows (record r56). The timing gate stopped both.
+
+Since commit dd3a167 the 832 capture registers are fixed beside their macro's
+pins during global placement (run r58: all within 150 um of their pin, placed
+wire 4.54 m against r56's 4.55 m). The global route after the tree then
+overflowed by 481, across the macro-free column at the spine's edge, where
+r56 had had no margin (record r58). Filling the column only in part cost 14%
+of placed wire (r59, r60). The power grid's via stacks from the rails to
+TopMetal1, as wide as the straps, took a fifth of the vertical tracks; since
+commit 1a2cda1 they take two cuts a layer, which gave the global router 22%
+more Metal2 and Metal4 and cleared the column (r62). Its overflow, 583, now
+lies at the north data channel's and the north strip's eastern mouth beside
+the column, which is the next thing to widen. No run has reached detailed
+routing on this floorplan, so the table below still gives r23's figures where
+a later run did not measure them.
 
 ## Targets and results
 
@@ -76,8 +87,8 @@ means the figure has not been measured.
 | hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
 | static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
 | TopMetal2 in the block | none | none | r23, 52e888a |
-| global-route overflow | none | 0 after the tree, without `-allow_congestion` (7.13 m of wire) | r56 (3 threads), 1eb6f7a; also r55, d79827b, and trial r52 |
-| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | -0.918 ns (data_q[78]); hold +0.050 ns | r56, 1eb6f7a |
+| global-route overflow | none | 583 after the tree (7.04 m of wire), at the north data channel's east mouth; r56, before the capture registers were fixed: 0 (7.13 m) | r62 (3 threads), 1a2cda1; r56, 1eb6f7a |
+| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | not measured on the current flow (its global route overflows); r56: -0.918 ns (data_q[78]), hold +0.050 ns | r56, 1eb6f7a |
 | detailed-route violations | none | 2,075 (2,149 sign-off markers, 456 shorts) | r23, 52e888a |
 | sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; crossings fails; routing, antenna, DRC (221 metal-layer markers), LVS (54 shorts), slack, clocks and electrical open; goals pass | r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
