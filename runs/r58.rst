@@ -26,7 +26,12 @@ tag 2's further away. The placed wire is 4,542,502 um, against 4,554,758 um for
 r56, so the placer arranged the loads round the fixed registers (r57's move
 after placement had added 12%). The global route of the placed design
 (``make place-report``, the flow's route settings) ended with 26 of overflow
-and 6,753,103 um of wire.
+and 6,753,103 um of wire. The placement (``r58_layout.png``, drawn by
+``flow/scripts/place_report.tcl``) shows the capture registers as rows of
+cells along the macros' pin edges in the north and south data channels; in
+the spine they are not told apart from the rest of the logic at this scale.
+
+.. image:: r58_layout.png
 
 Clock tree
 ----------
