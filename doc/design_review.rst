@@ -240,7 +240,9 @@ run records, and a run that has not been made yet covers nothing.
      - medium
      - Open. Straps of 5.0 um at the same pitch give 26.5%, but their via
        stacks took 6% of the global router's Metal2 and Metal4 capacity (r27),
-       so the straps stay at 4 um.
+       so the straps stay at 4 um. Since commit 1a2cda1 the stacks take two
+       cuts a layer whatever the strap's width, so wider straps would no
+       longer cost that capacity; not yet tried.
      - the DRC deck with density, not run; listed in the pending list
    * - R24
      - The IR margin rests on reading "five taps per rail" as five on each edge.
