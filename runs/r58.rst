@@ -172,7 +172,11 @@ of the 415 are horizontal.
 The nets there run east-west in the north data channel (y 1,210 to 1,245 um)
 and the north strip (y 1,516 to 1,538 um) between the column and the east
 halves of those rows, and the router pushed them over the macros' corners:
-the channel and the strip are full at the column's eastern mouth. The tree's
+the channel and the strip are full at the column's eastern mouth. Counted on
+r62's route at x = 1,450 um, 431 nets cross the north data channel (110 um
+high, about 480 tracks on Metal3 and Metal5 at the router's adjustments) and
+157 cross the north strip (30 um high, about 130 tracks), which also holds the
+table's 128 capture registers in front of its pins. The tree's
 repair ended 0.42 ns worse than r58's on a placement that differs throughout
 (its worst endpoint a store-buffer byte gate's enable); that was not read
 further.
