@@ -175,7 +175,7 @@ halves of those rows, and the router pushed them over the macros' corners:
 the channel and the strip are full at the column's eastern mouth. Counted on
 r62's route at x = 1,450 um, 431 nets cross the north data channel (110 um
 high, about 480 tracks on Metal3 and Metal5 at the router's adjustments) and
-157 cross the north strip (30 um high, about 130 tracks), which also holds the
+157 cross the north strip (42 um high, about 180 tracks), which also holds the
 table's 128 capture registers in front of its pins. The tree's
 repair ended 0.42 ns worse than r58's on a placement that differs throughout
 (its worst endpoint a store-buffer byte gate's enable); that was not read
@@ -195,7 +195,7 @@ What follows
 - The rails' via stacks to TopMetal1 take two cuts a layer (r62).
 - The north data channel and the north strip need more height at the
   column's eastern mouth: the channel shares give the spine 60% of the free
-  height, the north data channel 16% and the north strip 6% (about 30 um).
+  height, the north data channel 16% and the north strip 6% (about 42 um).
   A share moved from the spine to them is the next trial, judged at the global
   route after the tree. No detailed route exists on this floorplan yet.
 
