@@ -59,7 +59,7 @@ define stage_run
 endef
 
 .PHONY: synth floorplan global-place place cts global-route route eco finish place-report place-check signoff-early floorplan-check \
-  route-report
+  route-report layout-picture
 
 synth:
 	$(call stage_run,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_PLACE_THREADS))
@@ -110,6 +110,11 @@ floorplan-check: place
 
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# Picture of one stage's database: make layout-picture PICTURE_DB=4_cts.odb PICTURE=file.png
+layout-picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
+	  PICTURE_DB=$(PICTURE_DB) PICTURE=$(abspath $(PICTURE))
 
 # Nets of most detour on the routed design, against guides and pin boxes
 route-report: eco

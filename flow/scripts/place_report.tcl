@@ -31,11 +31,8 @@ source [file join [file dirname [info script]] global_route_layers.tcl]
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Pictures
-set options {}
-foreach control {Layers/TopMetal1 Layers/Metal5 Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
-  lappend options -display_option [list $control false]
-}
-save_image -width 700 {*}$options $reports/place_layout.png
+source [file join [file dirname [info script]] layout_picture.tcl]
+levin_layout_picture $reports/place_layout.png
 
 # The congestion heat map stays empty without the GUI, so the router's report
 # is drawn over the die and macro outlines instead.
