@@ -183,6 +183,11 @@ further.
 
 .. image:: r62_congestion.png
 
+r62 after the tree (``make layout-picture PICTURE_DB=4_cts.odb``, drawn by
+``flow/scripts/layout_picture.tcl``):
+
+.. image:: r62_layout.png
+
 The narrow stacks stay (commit 1a2cda1): they cost no current capacity that
 the rails need and take the vertical bottleneck out of the column, so that the
 horizontal room of the north data channel and the north strip can be judged

@@ -12,7 +12,7 @@ an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block wi
 
 ![Routed design of run r23, on the floorplan before the seven-row plan](runs/r23_layout.png)
 
-![Placement of trial r52 (flow of 8aaa6fb, before the tree), on the current floorplan: the macro-free column in the middle](runs/r52_layout.png)
+![Run r62 after the clock tree (flow of 1a2cda1), on the current floorplan: capture registers along the macros' pin edges; its global route still overflows](runs/r62_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit a4007da, with two
 later changes to the TAP (see RTL freeze). Run r23, `make signoff` with the flow
@@ -81,7 +81,7 @@ means the figure has not been measured.
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
 | RTL coverage, lines and branches | 90% each | 98.8% / 96.3% (landing checks); sign-off coverage passes | landing checks a4007da; r23, 52e888a |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced); other runs on unchanged inputs kept 28 as a survivor, 25 of 30 (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | landing check of 3203bb7; 25 of 30 on c8b87a7, f990a37 and 095d5da |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced); other runs on unchanged inputs kept 28 as a survivor, 25 of 30 (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | landing check of 3203bb7; 25 of 30 on c8b87a7, f990a37, 095d5da and 0daee39 |
 | clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | slow corner: clk 3.129 to 4.602 ns, skew 1.473 ns; typical 2.233 to 3.269 ns, skew 1.036 ns (phys-clock fails) | r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
 | hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
