@@ -238,12 +238,15 @@ run records, and a run that has not been made yet covers nothing.
        um), against the kit's global TopMetal1 density of 25 to 70% (TM1.c/d).
        The sign-off deck does not check density, and the flow adds no fill.
      - medium
-     - Open. Straps of 5.0 um at the same pitch give 26.5%, but their via
-       stacks took 6% of the global router's Metal2 and Metal4 capacity (r27),
-       so the straps stay at 4 um. Since commit 1a2cda1 the stacks take two
-       cuts a layer whatever the strap's width, so wider straps would no
-       longer cost that capacity; not yet tried.
-     - the DRC deck with density, not run; listed in the pending list
+     - Mended in the flow. Straps of 5.0 um at the same pitch give 26.5%.
+       While their via stacks were as wide as the strap they took 6% of the
+       global router's Metal2 and Metal4 capacity (r27), so the straps stayed
+       at 4 um; since commit 1a2cda1 the stacks take two cuts a layer whatever
+       the strap's width, and with 5 um straps the global route after the
+       tree came out the same as with 4 um (r66 against r64), so the flow
+       takes 5 um
+     - the DRC deck with density, not run; the coverage is computed from the
+       strap width and pitch, not measured on a layout
    * - R24
      - The IR margin rests on reading "five taps per rail" as five on each edge.
        With five in total (three north, two south) the estimated drop is 21.7 mV

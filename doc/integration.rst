@@ -170,19 +170,20 @@ Power
 
 The block's supply pins are TopMetal1 taps, five for VDD and five for VSS along
 the north edge and the same along the south edge. Each tap is the end of a
-TopMetal1 strap that runs the full height of the block, 4.0 um wide and 5.0 um
+TopMetal1 strap that runs the full height of the block, 5.0 um wide and 5.0 um
 deep from the edge. The taps of one column lie at the same x on both edges:
 
 =====  ===================================================================
 net    x of the tap's west side (um), on the north and the south edge
 =====  ===================================================================
-VSS    219.98, 673.58, 1,127.18, 1,580.78, 2,034.38
-VDD    238.88, 692.48, 1,146.08, 1,599.68, 2,053.28
+VSS    219.48, 673.08, 1,126.68, 1,580.28, 2,033.88
+VDD    238.38, 691.98, 1,145.58, 1,599.18, 2,052.78
 =====  ===================================================================
 
-These positions are read from the abstract of run r23, and the landing checks'
-placement of the present flow has the taps at the same x. In each column the VSS and VDD taps are
-18.9 um apart centre to centre (14.9 um of gap), and the columns are 453.6 um
+These positions are read from the floorplan of run r66 (5 um straps; with the
+4 um straps of run r23 each west side lay 0.5 um further east, and the
+committed abstract in views/ is still r23's). In each column the VSS and VDD taps are
+18.9 um apart centre to centre (13.9 um of gap), and the columns are 453.6 um
 apart. The chip must feed all ten taps of each rail, since the block's IR drop is
 analysed with all of them as the only feeds.
 

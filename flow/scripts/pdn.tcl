@@ -22,12 +22,12 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Each net every 37.8 um, so that both reach the rails of every channel that is
 # at least 42 um wide, the east and west channels beside the macros included.
-# The straps stay 4 um wide, although they cover only 21% of TopMetal1 against
-# the kit's global minimum of 25%: at 5 um their via stacks, then as wide as
-# the strap, took 6% of the global router's Metal2 and Metal4 capacity (r27),
-# which the channels need. The stacks are now narrow (below), so wider straps
-# would cost no such capacity; that is not yet tried.
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 14.9 -pitch 37.8 -offset 4.0 \
+# The straps are 5 um wide, so that they cover 26.5% of TopMetal1 against the
+# kit's global minimum of 25% (4 um gave 21%). While the via stacks were as
+# wide as the strap, 5 um took 6% of the global router's Metal2 and Metal4
+# capacity (r27); with the narrow stacks (below) the global route after the
+# tree came out the same, tile for tile, as with 4 um (r66 against r64).
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 13.9 -pitch 37.8 -offset 4.0 \
   -extend_to_boundary
 # Each rail's stack to TopMetal1 takes two cuts a layer. With a cut array as
 # wide as the strap (ten cuts a layer, 3.98 um), the 15,000 stacks blocked

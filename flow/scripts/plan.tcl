@@ -34,9 +34,16 @@ set ::plan(pin_keepout) 12.0
 # face the other ways and, in the north, tags 0 and 1, and the north strip
 # faces the table. The north data channel is the wider,
 # since the nets to the table cross it too: with both at 98 um, its east mouth
-# overflowed on Metal3 and Metal5 (r26). The south strip is what remains below
-# the last row.
-set ::plan(channel_share) {north_strip 0.06 north_data 0.16 spine 0.60 south_data 0.14 south_strip 0.04}
+# overflowed on Metal3 and Metal5 (r26). With the read-data capture registers
+# beside their macros, the north channels at the column's east mouth held 431
+# nets in about 480 tracks (110 um) and 157 in about 180 (42 um), and the
+# global route after the tree overflowed by 583 there (r62). Taking 6% of the
+# free height from the spine, which had no overflow, for the north data
+# channel (140 um) and the north strip (53 um) left none and cut the placed
+# wire from 4.50 m to 4.23 m (r64 and r66); 9% (r65) routed as well but
+# missed setup on the global routes by 0.31 ns. The south strip is what
+# remains below the last row.
+set ::plan(channel_share) {north_strip 0.08 north_data 0.20 spine 0.54 south_data 0.14 south_strip 0.04}
 
 # Rows from north to south: name, orientation, macros from west to east.
 # R0 puts the pin edge south and MX north, so each pin edge faces a channel.
