@@ -28,7 +28,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # before, gave 4,451 on r52's placement, where the flow's settings gave none
 # after the tree.
 source [file join [file dirname [info script]] global_route_layers.tcl]
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# The router writes its congestion report only when overflow is left, so the
+# route runs without -allow_congestion: an error with a report is overflow and
+# is drawn, no error means none (an empty report, an empty map), and an error
+# without a report stops the script.
+file delete -force $reports/place_congestion.rpt
+if {[catch {global_route -congestion_report_file $reports/place_congestion.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS)} message]} {
+  if {![file exists $reports/place_congestion.rpt]} {
+    utl::error FLW 977 "Global route of the placed design failed without a congestion report: $message"
+  }
+  utl::info FLW 978 "Global route of the placed design left overflow: $message"
+} else {
+  set empty [open $reports/place_congestion.rpt w]
+  puts $empty "# The global route of the placed design ended without overflow (place_report.tcl)."
+  close $empty
+  utl::info FLW 979 "Global route of the placed design ended without overflow."
+}
 
 # Pictures
 source [file join [file dirname [info script]] layout_picture.tcl]
