@@ -18,16 +18,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(LEVIN_FLOW)/scripts/global_route_done.tcl
 export GLOBAL_ROUTE_SLACK_LIMIT = -0.2
 export DETAILED_ROUTE_END_ITERATION = 20
-# ECO
-# The ECO stage repairs on extracted parasitics and routes again only the
-# nets that the repair changed, and every other net keeps its wire. It is
-# off, and the stage passes the routed database on, while timing is repaired
-# on the global routes; ECO_REPAIR=1 runs it. Its route ends after round 2,
-# because the router's first three rounds keep every stored wire: on r23's
-# database the stage took 20 minutes on 4 threads, and rounds 3 to 8 would
-# add 49 minutes and lay 1,841 kept wires again (record eco-incremental).
-export ECO_REPAIR = 0
-export ECO_ROUTE_END_ITERATION = 2
+# ECO settings, read only by the ECO stage (flow/scripts/eco.tcl)
+include $(LEVIN_FLOW)/config_eco.mk
 # Antennas
 # Diodes go in on the global routes, and a bounded repair follows detailed
 # routing. Both were off while the global route overflowed: r22's round on the

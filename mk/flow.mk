@@ -42,7 +42,7 @@ PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,capture_fix.tcl global_p
 CTS_INPUTS = flow/config_cts.mk $(addprefix flow/scripts/,clock_tree_done.tcl clock_fanout.tcl clock_balance.tcl \
   clock_taps.tcl split_by_place.tcl)
 ROUTE_INPUTS = flow/config_route.mk flow/scripts/global_route_layers.tcl flow/scripts/global_route_done.tcl
-ECO_INPUTS = flow/scripts/eco.tcl flow/config_route.mk
+ECO_INPUTS = flow/scripts/eco.tcl flow/config_eco.mk
 FINISH_INPUTS = flow/config_route.mk
 
 # stage_run(name, inputs, earlier stamp, ORFS targets, threads)
