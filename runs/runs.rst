@@ -180,4 +180,18 @@ r62    c290702, 1a2cda1   global route     -0.26     419     583       --       
                                                                                    mouth (3 threads); record r58
 r63    c290702, --        floorplan        --        --      --        --          r62 at one cut a layer; pads under the
                                                                                    minimum metal area, stopped; record r58
+r64    c290702, --        global route     +0.18     431     0         --          r62 with the spine's height cut to 54% for
+                                                                                   the north strip (8%) and north data
+                                                                                   channel (20%); placed wire 4.23 m; on the
+                                                                                   global routes setup -0.053, hold -0.161,
+                                                                                   gate passed; not routed further (3
+                                                                                   threads); record r64
+r65    c290702, --        global route     +0.20     431     0         --          r64 with 9% and 22% (spine 51%); on the
+                                                                                   global routes setup -0.312 after two
+                                                                                   repairs (store-buffer byte gates); gate
+                                                                                   stopped it (3 threads); record r64
+r66    c290702, 73027ef   global route     +0.18     431     0         --          r64 with 5 um TopMetal1 straps; the same
+                                                                                   figures as r64 at every stage (3 threads
+                                                                                   to the global route); continued by make
+                                                                                   signoff; record r64
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

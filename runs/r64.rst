@@ -1,0 +1,119 @@
+Runs r64 to r66: the spine's height to the north channels
+=========================================================
+
+r62 (record r58) overflowed by 583 where the north data channel and the north
+strip meet the macro-free column's eastern edge: 431 nets crossed the channel
+there in about 480 tracks and 157 the strip in about 180, while the spine,
+423.4 um high, had no overflow. Three runs took height from the spine for
+those two channels. Each is ``make global-route`` from the floorplan, in a
+separate work tree beside the others, on 3 threads, with the RTL of c290702
+and the flow of 6887ca4 plus the change named:
+
+- r64: shares of the free height north strip 8%, north data channel 20%,
+  spine 54% (60%, 16% and 6% before), TopMetal1 straps 4 um.
+- r65: north strip 9%, north data channel 22%, spine 51%, straps 4 um.
+- r66: r64 with TopMetal1 straps 5 um wide (13.9 um apart, same pitch), to
+  bring the straps' coverage of TopMetal1 from 21% to 26.5% (design review
+  R23), now that the via stacks no longer widen with the strap.
+
+r66's files differ from commit 73027ef only in comments; its stamps were
+renewed for that commit and for 3fa678d (which moves the ECO settings to
+``flow/config_eco.mk``, read by no stage before the ECO) without running the
+stages again (``make global-route ORFS=true``), and it continues there.
+
+Floorplan
+---------
+
+==================  ============  ============  ============
+channel             r62           r64, r66      r65
+==================  ============  ============  ============
+north strip         41.6 um       52.9 um       60.5 um
+north data channel  109.6 um      139.9 um      155.0 um
+spine               423.4 um      381.8 um      359.1 um
+south data channel  98.3 um       98.3 um       98.3 um
+south strip         34.2 um       34.2 um       34.2 um
+==================  ============  ============  ============
+
+Figures
+-------
+
+=============================  ============  ============  ============  ============
+figure                         r62           r64           r65           r66
+=============================  ============  ============  ============  ============
+placed wire                    4,502,504 um  4,230,502 um  4,266,462 um  4,230,502 um
+clock-gate copies              167           159           150           159
+tree's repair (0.2 ns margin)  -0.258 ns     +0.178 ns     +0.201 ns     +0.178 ns
+hold buffers after the tree    419           431           431           431
+overflow after the tree        583           0             0             0
+global-route wire              7,038,460 um  6,530,212 um  6,577,840 um  6,530,212 um
+setup / hold on global routes  --            -0.053 /      -0.312 /      -0.053 /
+                                             -0.161 ns     +0.050 ns     -0.161 ns
+timing gate (-0.2 ns)          --            passed        stopped       passed
+=============================  ============  ============  ============  ============
+
+Both splits routed globally after the tree without overflow and without
+``-allow_congestion``, at the first attempt; the shorter spine also cut the
+placed wire by 6% (r64) against r62, since the rows north and south of it
+moved 42 um closer together. The global route of r64's placed design (``make
+place-report``) ended without overflow too, with 6,095,397 um of wire
+(r58: 26 of overflow, 6,753,103 um).
+
+r66's route after the tree, per layer::
+
+    Metal2          428009        171833           40.15%             0 /  0 /  0
+    Metal3          655552        301577           46.00%             0 /  0 /  0
+    Metal4          598799        112450           18.78%             0 /  0 /  0
+    Metal5          679408        158323           23.30%             0 /  0 /  0
+    Total          2361768        744183           31.51%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 6530212 um
+
+The 5 um straps changed nothing that the placer or the router sees: r64 and
+r66 wrote the same figures at every stage, the route's table above line for
+line included. Both floorplans print 117 warnings that a rail got no stack at
+one strap beside the east macros (PDN-0110, x 1,410 um, where the strap meets
+the macros' halo); those rails reach the grid through their other straps.
+
+Timing on the global routes
+---------------------------
+
+The flow repairs timing on the global routes, routes the changed nets again
+and inserts antenna diodes, then reads timing for the gate. r64 and r66: the
+repair ended at setup +0.014 ns and hold +0.050 ns (65 hold buffers); read
+again after the changed nets' route and the diodes, setup -0.053 ns (TNS
+-0.18 ns) and hold -0.161 ns, within the gate's 0.2 ns, so no second repair
+ran and the flow goes on to detailed routing.
+
+r65 read setup -0.583 ns after its first repair and -0.312 ns after the
+second, and the gate stopped it. Its worst endpoints are the store buffer's
+byte-gate enables (``u_store_buffer.g_entry[0].g_byte[4].u_byte_gate``,
+-0.31 ns, and nine more of them among the ten worst).
+
+The same class of endpoint left r62's tree repair at -0.258 ns. Read on r62's
+tree database with placement parasitics (``u_store_buffer.g_entry[4]
+.g_byte[6]``, -0.302 ns at the slow corner): the path starts at a tag word's
+capture register (``tag_q[58]``, in the north data channel), runs through 40
+cells of the tag compare and the store buffer's merge, and crosses between
+the north data channel and the spine three times (y 1,190 to 650 um and
+back). Its launch clock arrives at 2.564 ns, behind the tag capture gate and
+two buffer levels, and the capture clock reaches the byte gate's clock pin at
+1.743 ns, since a clock gate sits ahead of its own branch: the path loses
+0.82 ns of the 7.5 ns period to the two clocks. Shortening the spine brings
+the two ends of such paths closer, which r64 and r66 show at the tree (+0.178
+ns); the 9% split of r65 did not.
+
+Choice
+------
+
+r66 is taken (commit 73027ef): the 8% and 20% split, and 5 um straps, which
+cost nothing that the route sees and meet the kit's TopMetal1 density by
+their width. r66's tree after the tree's repair (``make layout-picture
+PICTURE_DB=4_cts.odb``):
+
+.. image:: r66_layout.png
+
+What follows
+------------
+
+r66 continues with ``make signoff`` (detailed route on 8 threads, the ECO
+stage with its repair on, the finishing stage and the sign-off run); its
+figures are added here when it ends.
