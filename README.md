@@ -12,7 +12,7 @@ an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block wi
 
 ![Routed design of run r23, on the floorplan before the seven-row plan](runs/r23_layout.png)
 
-![Run r62 after the clock tree (flow of 1a2cda1), on the current floorplan: capture registers along the macros' pin edges; its global route still overflows](runs/r62_layout.png)
+![Run r66 after the clock tree (commit 73027ef), on the current floorplan: capture registers along the macros' pin edges, taller north channels; its global route after the tree has no overflow](runs/r66_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit a4007da, with two
 later changes to the TAP (see RTL freeze). Run r23, `make signoff` with the flow
@@ -60,11 +60,18 @@ r56 had had no margin (record r58). Filling the column only in part cost 14%
 of placed wire (r59, r60). The power grid's via stacks from the rails to
 TopMetal1, as wide as the straps, took a fifth of the vertical tracks; since
 commit 1a2cda1 they take two cuts a layer, which gave the global router 22%
-more Metal2 and Metal4 and cleared the column (r62). Its overflow, 583, now
-lies at the north data channel's and the north strip's eastern mouth beside
-the column, which is the next thing to widen. No run has reached detailed
-routing on this floorplan, so the table below still gives r23's figures where
-a later run did not measure them.
+more Metal2 and Metal4 and cleared the column (r62). Its overflow, 583, lay
+at the north data channel's and the north strip's eastern mouth beside the
+column. Since commit 73027ef the spine gives 6% of the free height to those
+two (north strip 52.9 um, north data channel 139.9 um, spine 381.8 um), and
+the TopMetal1 straps are 5 um wide, which covers 26.5% of TopMetal1 by their
+width and pitch. Run r66 (3 threads to the global route) placed 4.23 m of wire
+against r62's 4.50 m, ended the tree's repair at +0.178 ns against its 0.2 ns
+margin, and routed globally after the tree without overflow (6.53 m); after
+the flow's repair, timing on the global routes read setup -0.053 ns and hold
+-0.161 ns, within the timing gate, so it is the first run on this floorplan
+to go on to detailed routing (record r64). Until its figures are recorded, the
+table below gives r23's figures where a later run did not measure them.
 
 ## Targets and results
 
@@ -87,8 +94,8 @@ means the figure has not been measured.
 | hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
 | static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
 | TopMetal2 in the block | none | none | r23, 52e888a |
-| global-route overflow | none | 583 after the tree (7.04 m of wire), at the north data channel's east mouth; r56, before the capture registers were fixed: 0 (7.13 m) | r62 (3 threads), 1a2cda1; r56, 1eb6f7a |
-| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | not measured on the current flow (its global route overflows); r56: -0.918 ns (data_q[78]), hold +0.050 ns | r56, 1eb6f7a |
+| global-route overflow | none | 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m) | r66 (3 threads), 73027ef; r62, 1a2cda1 |
+| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns: gate passed; r65 (9% and 22%): setup -0.312 ns, stopped | r66 (3 threads), 73027ef |
 | detailed-route violations | none | 2,075 (2,149 sign-off markers, 456 shorts) | r23, 52e888a |
 | sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; crossings fails; routing, antenna, DRC (221 metal-layer markers), LVS (54 shorts), slack, clocks and electrical open; goals pass | r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
