@@ -53,6 +53,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $results/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
+# The scan shift paths are timed at clk_scan only, as from the tree stage on
+# (flow.sdc). Without this the repair took them for clk paths: on r66's routed
+# database its worst endpoint after setup repair was table_q[31]/SCD (-0.607 ns).
+set ::levin_scan_paths_false 1
 source $::env(LEVIN_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
