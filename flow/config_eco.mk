@@ -3,13 +3,17 @@
 # apart from the routing settings, whose change reruns the global route.
 
 # The ECO stage repairs on extracted parasitics and routes again only the
-# nets that the repair changed, and every other net keeps its wire. Its route
-# ends after round 2, because the router's first three rounds keep every
-# stored wire: on r23's database the stage took 20 minutes on 4 threads, and
-# rounds 3 to 8 would add 49 minutes and lay 1,841 kept wires again (record
-# eco-incremental). It runs, since the global route now passes without
-# overflow and timing on the global routes leaves misses of up to 0.2 ns
-# (r66: setup -0.053 ns, hold -0.161 ns) for the extracted design; with
-# ECO_REPAIR=0 the stage passes the routed database on unchanged.
+# nets that the repair changed, and every other net keeps its wire. It runs,
+# since the global route now passes without overflow and timing on the
+# global routes leaves misses of up to 0.2 ns (r66: setup -0.053 ns, hold
+# -0.161 ns) for the extracted design; with ECO_REPAIR=0 the stage passes the
+# routed database on unchanged.
 export ECO_REPAIR = 1
-export ECO_ROUTE_END_ITERATION = 2
+# Its route may take as many rounds as the flow's detailed route. On r23's
+# database it ended after round 2, since the router's first three rounds keep
+# every stored wire and rounds 3 to 8 would have added 49 minutes and laid
+# 1,841 kept wires again (record eco-incremental). On r66's, where the repair
+# changed 249 cells and 588 nets, round 0 left 8,428 violations and round 2
+# still 936; the antenna repairs of its detailed route, with 241 and 48
+# diodes, had needed 8 and 7 rounds to reach none (record r64).
+export ECO_ROUTE_END_ITERATION = 20

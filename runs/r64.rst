@@ -111,9 +111,79 @@ PICTURE_DB=4_cts.odb``):
 
 .. image:: r66_layout.png
 
+Detailed route of r66
+---------------------
+
+r66 went on from the global route with ``make signoff`` (commit 3fa678d, 8
+threads from the detailed route on). The detailed route ended without
+violations and without antenna violations, after 2 hours 50 minutes:
+
+==============================  ==================================================
+pass                            violations after each round
+==============================  ==================================================
+route                           45,568, 21,438, 19,566, 1,276, 199, 0
+antenna repair 1 (137 nets,     7,975, 1,227, 916, 49, 8, 4, 4, 0
+241 diodes)
+antenna repair 2 (16 nets, 48   1,939, 289, 222, 22, 21, 21, 0
+diodes)
+antenna repair 3 (1 net, 1      46, 6, 0; antenna check: 0 nets
+diode)
+==============================  ==================================================
+
+The first three rounds took about 20 minutes each, with Metal2 shorts and
+spacing most of the markers (14,075 and 7,386 after round 0); every antenna
+repair ran the router's first rounds again (8 to 9 minutes each, and up to 23
+minutes in the passes after). The routed wire is 5,497,296 um with 441,144
+vias, against 6,530,212 um estimated by the global route, so in total the
+detailed router added no detours to the global routes. The routed length of the worst nets against their guides (F1
+of the closure plan) was not measured yet: ``make route-report`` needs the
+ECO stage's database.
+
+The ECO stage
+-------------
+
+The ECO stage (``flow/config_eco.mk``, repair on) read the routed, filled
+database with the flow's extraction (one nominal rule set, at both corners)::
+
+    [INFO FLW-0961] before  setup WNS -1.105 TNS -28.44 (156 endpoints), hold WNS -0.058 TNS -0.18 (8 endpoints), slew 186, cap 43, fanout 48
+
+The first ECO run (commit 3fa678d) read ``flow.sdc`` without the scan shift
+paths taken off ``clk``, so its repair ended at table_q[31]/SCD (-0.607 ns), a
+shift path; it was stopped, ``eco.tcl`` sets the exception as the stages
+from the tree on do (commit 505393a), and the stage ran again. Its
+repair then sized 83 cells up and added 21 buffers and 20 hold buffers, and
+ended at setup +0.001 ns and hold +0.052 ns on the estimates for the changed
+nets; repair_design added 140 buffers for 134 slew, 34 capacitance and 48
+fanout misses (the fanout misses are nets that the antenna diodes brought
+over 8 loads). 249 cells changed and 588 nets lost their wires.
+
+Its route of those nets (``ECO_ROUTE_END_ITERATION`` 2, chosen on r23's
+database) counted 8,428, 1,177 and 936 violations after rounds 0 to 2, and
+stopped there: 412 Metal2 shorts, 154 Metal2 spacing, 148 Metal3 shorts, 104
+Metal5 shorts and 118 others (``5_4_eco_drc.rpt``), spread over the spine and
+the column, with the most (110) in the 100 um square at x 800, y 1,000 um,
+the column's north-west corner. The antenna check then found 39 nets, and the
+stage was stopped during the first repair's route, before it wrote its
+database: its result would have kept violations, and ``flow/config_eco.mk``
+now lets the ECO's route take up to 20 rounds, as the detailed route does
+(the antenna repairs above needed 8 and 7). So r66 has no finished
+database, GDS or sign-off run yet; its routed, filled database
+(``5_3_fillcell.odb``) stands, and the ECO stage and what follows it run
+again from there.
+
 What follows
 ------------
 
-r66 continues with ``make signoff`` (detailed route on 8 threads, the ECO
-stage with its repair on, the finishing stage and the sign-off run); its
-figures are added here when it ends.
+- The ECO stage again on r66's routed database, with up to 20 rounds of
+  route, then the finishing stage, ``make route-report`` (F1) and the
+  sign-off run.
+- The detailed route took 2 hours 50 minutes on 8 threads, 1 hour 10 of it in
+  the three antenna repairs. Global-route adjustments of 0.5, 0.3 and 0.1
+  (Metal2, Metal3, Metal4 and 5, in place of 0.3, 0.1 and 0.05), which the
+  tool notes give for a faster detailed route, routed r66's tree without
+  overflow too (6,800,371 um, 28 rounds of rip-up; 66 minutes for the stage)
+  and passed the timing gate after the second repair (setup -1.366 ns after
+  the first, -0.176 ns and hold +0.051 ns after the second), as trial r67 (3
+  threads, from r66's tree); 0.65, 0.5 and 0.15 (r68) overflowed by 2,616.
+  Neither was taken to detailed routing, and the flow keeps 0.3, 0.1 and
+  0.05.

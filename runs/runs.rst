@@ -190,8 +190,17 @@ r65    c290702, --        global route     +0.20     431     0         --       
                                                                                    global routes setup -0.312 after two
                                                                                    repairs (store-buffer byte gates); gate
                                                                                    stopped it (3 threads); record r64
-r66    c290702, 73027ef   global route     +0.18     431     0         --          r64 with 5 um TopMetal1 straps; the same
+r66    c290702, 73027ef   ECO              +0.18     431     0         0           r64 with 5 um TopMetal1 straps; the same
                                                                                    figures as r64 at every stage (3 threads
-                                                                                   to the global route); continued by make
-                                                                                   signoff; record r64
+                                                                                   to the global route); detailed route
+                                                                                   without violations or antennas (5.50 m,
+                                                                                   2 h 50 min); the ECO's route stopped at
+                                                                                   round 2 with 936 violations and the stage
+                                                                                   was stopped (commits 3fa678d, 505393a);
+                                                                                   record r64
+r67    c290702, --        global route     --        --      0         --          r66's tree with global-route adjustments
+                                                                                   0.5, 0.3, 0.1; gate passed after the
+                                                                                   second repair (setup -0.176); record r64
+r68    c290702, --        global route     --        --      2,616     --          r66's tree with 0.65, 0.5, 0.15; record
+                                                                                   r64
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

@@ -70,8 +70,15 @@ against r62's 4.50 m, ended the tree's repair at +0.178 ns against its 0.2 ns
 margin, and routed globally after the tree without overflow (6.53 m); after
 the flow's repair, timing on the global routes read setup -0.053 ns and hold
 -0.161 ns, within the timing gate, so it is the first run on this floorplan
-to go on to detailed routing (record r64). Until its figures are recorded, the
-table below gives r23's figures where a later run did not measure them.
+to go on to detailed routing (record r64). Its detailed route ended without
+violations and without antenna violations (5.50 m of wire, 2 hours 50 minutes
+on 8 threads). The ECO stage then repaired setup from -1.105 ns to +0.001 ns
+and hold from -0.058 ns to +0.052 ns on the changed nets' estimates, but its
+route of the 588 changed nets stopped after round 2 with 936 violations, and
+the stage was stopped; since commit 505393a (with the ECO settings in
+`flow/config_eco.mk`) its route may take 20 rounds. So r66 has no finished
+database, GDS or sign-off run yet, and the table below gives r23's figures
+where a later run did not measure them.
 
 ## Targets and results
 
@@ -96,7 +103,7 @@ means the figure has not been measured.
 | TopMetal2 in the block | none | none | r23, 52e888a |
 | global-route overflow | none | 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m) | r66 (3 threads), 73027ef; r62, 1a2cda1 |
 | setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns: gate passed; r65 (9% and 22%): setup -0.312 ns, stopped | r66 (3 threads), 73027ef |
-| detailed-route violations | none | 2,075 (2,149 sign-off markers, 456 shorts) | r23, 52e888a |
+| detailed-route violations | none | 0 after the detailed route and its three antenna repairs (0 antenna nets); the ECO's route of 588 changed nets left 936 after its round 2 and was stopped; r23: 2,075 (2,149 sign-off markers, 456 shorts) | r66, 3fa678d; r23, 52e888a |
 | sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; crossings fails; routing, antenna, DRC (221 metal-layer markers), LVS (54 shorts), slack, clocks and electrical open; goals pass | r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
 
