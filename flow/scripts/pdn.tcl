@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # kit's global minimum of 25% (4 um gave 21%). While the via stacks were as
 # wide as the strap, 5 um took 6% of the global router's Metal2 and Metal4
 # capacity (r27); with the narrow stacks (below) the global route after the
-# tree came out the same, tile for tile, as with 4 um (r66 against r64).
+# tree came out the same, layer for layer, as with 4 um (r66 against r64).
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 13.9 -pitch 37.8 -offset 4.0 \
   -extend_to_boundary
 # Each rail's stack to TopMetal1 takes two cuts a layer. With a cut array as
