@@ -135,9 +135,32 @@ spacing most of the markers (14,075 and 7,386 after round 0); every antenna
 repair ran the router's first rounds again (8 to 9 minutes each, and up to 23
 minutes in the passes after). The routed wire is 5,497,296 um with 441,144
 vias, against 6,530,212 um estimated by the global route, so in total the
-detailed router added no detours to the global routes. The routed length of the worst nets against their guides (F1
-of the closure plan) was not measured yet: ``make route-report`` needs the
-ECO stage's database.
+detailed router added no detours to the global routes.
+
+The routed length of the 100 nets of most detour was read against their
+global-route guides and the box of their pins by ``flow/scripts/route_report.tcl``,
+run on the routed, filled database (``5_3_fillcell.odb``, before the ECO) in a
+copy that loads that database instead of ``5_route.odb``, since the ECO stage
+wrote none::
+
+    [INFO FLW-0972] 100 nets of most detour: pin boxes 69437 um, guides 160085 um, routed 153800 um (routed/box 2.21, routed/guide 0.96)
+
+    net                                           pins     box_um   guide_um  routed_um routed/box routed/guide
+    net30850                                         6     1993.1     3650.4     3575.6    1.79    0.98
+    net32889                                        13     2333.7     3794.4     3634.7    1.56    0.96
+    net30731                                         3      642.9     1965.6     1910.9    2.97    0.97
+    net30301                                         5     1161.1     2520.0     2427.1    2.09    0.96
+    net27309                                         3      655.1     1980.0     1883.1    2.87    0.95
+
+Of the 100, 97 are routed within their guide's length (0.87 to 0.99 of it),
+two at 1.01 and 1.02, and one, ``data_q[34]``, at 1.50 (1,647 um routed on a
+1,094 um guide; not read further): apart from that net the detailed router
+took no detours of its own. The
+length beyond the pin box is the global route's, on nets whose pins lie on
+both sides of a macro row, which the floorplan sends through the column and
+the end channels, since Metal1 to Metal4 are blocked over the macros. At r23
+the detailed router had worked on a global route with 1,799 of overflow; here
+its routes follow guides that fit the capacity.
 
 The ECO stage
 -------------
