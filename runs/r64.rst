@@ -132,10 +132,16 @@ diode)
 
 The first three rounds took about 20 minutes each, with Metal2 shorts and
 spacing most of the markers (14,075 and 7,386 after round 0); every antenna
-repair ran the router's first rounds again (8 to 9 minutes each, and up to 23
-minutes in the passes after). The routed wire is 5,497,296 um with 441,144
+repair ran the router's rounds again, from 7,975, 1,939 and 46 violations. The routed wire is 5,497,296 um with 441,144
 vias, against 6,530,212 um estimated by the global route, so in total the
 detailed router added no detours to the global routes.
+
+r66's routed, filled database (``make layout-picture
+PICTURE_DB=5_3_fillcell.odb``, drawn by ``flow/scripts/layout_picture.tcl``
+with a copy of the global route's constraints under that database's name,
+since the flow writes none for it); the fillers cover every free site:
+
+.. image:: r66_routed.png
 
 The routed length of the 100 nets of most detour was read against their
 global-route guides and the box of their pins by ``flow/scripts/route_report.tcl``,
@@ -177,15 +183,15 @@ from the tree on do (commit 505393a), and the stage ran again. Its
 repair then sized 83 cells up and added 21 buffers and 20 hold buffers, and
 ended at setup +0.001 ns and hold +0.052 ns on the estimates for the changed
 nets; repair_design added 140 buffers for 134 slew, 34 capacitance and 48
-fanout misses (the fanout misses are nets that the antenna diodes brought
-over 8 loads). 249 cells changed and 588 nets lost their wires.
+fanout misses (the detailed route's 290 antenna diodes add loads to nets,
+which may be where the fanout misses come from; not read). 249 cells changed and 588 nets lost their wires.
 
 Its route of those nets (``ECO_ROUTE_END_ITERATION`` 2, chosen on r23's
 database) counted 8,428, 1,177 and 936 violations after rounds 0 to 2, and
 stopped there: 412 Metal2 shorts, 154 Metal2 spacing, 148 Metal3 shorts, 104
 Metal5 shorts and 118 others (``5_4_eco_drc.rpt``), spread over the spine and
-the column, with the most (110) in the 100 um square at x 800, y 1,000 um,
-the column's north-west corner. The antenna check then found 39 nets, and the
+the column, with the most (110) in the 100 um square at x 800 to 900, y 1,000
+to 1,100 um, on the column's west edge beside rows N3 and N2. The antenna check then found 39 nets, and the
 stage was stopped during the first repair's route, before it wrote its
 database: its result would have kept violations, and ``flow/config_eco.mk``
 now lets the ECO's route take up to 20 rounds, as the detailed route does
@@ -200,10 +206,10 @@ What follows
 - The ECO stage again on r66's routed database, with up to 20 rounds of
   route, then the finishing stage, ``make route-report`` (F1) and the
   sign-off run.
-- The detailed route took 2 hours 50 minutes on 8 threads, 1 hour 10 of it in
-  the three antenna repairs. Global-route adjustments of 0.5, 0.3 and 0.1
+- The detailed route took 2 hours 50 minutes on 8 threads, over an hour of it
+  in the three antenna repairs. Global-route adjustments of 0.5, 0.3 and 0.1
   (Metal2, Metal3, Metal4 and 5, in place of 0.3, 0.1 and 0.05), which the
-  tool notes give for a faster detailed route, routed r66's tree without
+  sign-off tool's notes on closing give for a faster detailed route, routed r66's tree without
   overflow too (6,800,371 um, 28 rounds of rip-up; 66 minutes for the stage)
   and passed the timing gate after the second repair (setup -1.366 ns after
   the first, -0.176 ns and hold +0.051 ns after the second), as trial r67 (3

@@ -75,7 +75,7 @@ violations and without antenna violations (5.50 m of wire, 2 hours 50 minutes
 on 8 threads). The ECO stage then repaired setup from -1.105 ns to +0.001 ns
 and hold from -0.058 ns to +0.052 ns on the changed nets' estimates, but its
 route of the 588 changed nets stopped after round 2 with 936 violations, and
-the stage was stopped; since commit 505393a (with the ECO settings in
+the stage was stopped; since commit 70a4e80 (with the ECO settings in
 `flow/config_eco.mk`) its route may take 20 rounds. So r66 has no finished
 database, GDS or sign-off run yet, and the table below gives r23's figures
 where a later run did not measure them.
