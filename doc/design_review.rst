@@ -318,18 +318,23 @@ run records, and a run that has not been made yet covers nothing.
        read words, enables and the 64-bit macros' BIST bus, about 343 nets,
        of which the west channel can take about 80.
      - high
-     - Open. The strip's share, or BIST buses driven from a few pattern nets
-       (an RTL change), is the next change to try. Measured: r48's
-       global route after the tree overflowed by 8 above y = 1,500 um, and its
-       placement by none there.
+     - Mended in the flow. Since commit 73027ef the north strip takes 8% of the
+       free height beside the spine, 52.92 um (about 252 tracks on Metal3 and
+       Metal5). Measured: r48's global route after the tree overflowed by 8
+       above y = 1,500 um; r62's (north strip about 30 um) overflowed at the
+       strip's and the north data channel's east mouth beside the column;
+       r66's ended without overflow, and its detailed route without
+       violations (record r64).
      - global route after the tree, each floorplan trial (floorplan-trials)
    * - R34
      - The north data channel now faces tag 0 as well as way 0, so each of its
        mouths at the column carries about 388 to 422 nets against about 313
        free tracks in 109.62 um.
      - medium
-     - Open, with R33. Measured: r48's global route after the tree overflowed
-       by 15 at y 1,200 to 1,300 um.
+     - Mended in the flow with R33: since commit 73027ef the north data channel
+       is 139.86 um high. Measured: r48's global route after the tree
+       overflowed by 15 at y 1,200 to 1,300 um; r66's ended without overflow
+       (record r64).
      - global route after the tree, each floorplan trial
    * - R35
      - The table check reaches the store buffer's byte clock gates from the
