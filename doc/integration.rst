@@ -11,9 +11,10 @@ specification, and the outline, power grid and budgets are derived in the
 specification. These notes list what the chip must provide and what it receives.
 
 The block is not signed off. Figures below name the run that measured them. The
-last routed design is run r23, on the floorplan before the present seven-row
-one, and the runs on the present floorplan have so far stopped at the global
-route. The misses that still stand are listed at the end.
+last routed design is run r69, on the present floorplan, which reached the
+sign-off run; where r69 gives no figure, the notes quote run r23, on the
+floorplan before the present seven-row one. The misses that still stand are
+listed at the end.
 
 Clocks
 ======
@@ -48,12 +49,15 @@ tck        50 ns      chip TAP chain                          none
 clk_scan   40 ns      tester scan clock                       3.0 ns, both sides
 =========  =========  ======================================  ==================
 
-The block does not meet the 3.0 ns yet. On the routed design of run r23 the
-``clk`` registers were reached at 3.129 to 4.602 ns at the slow corner (mean
-3.546 ns, skew 1.473 ns) and at 2.233 to 3.269 ns at the typical corner. On the
-present floorplan the only figure is from the tree of run r27 on estimated
-parasitics, 2.680 to 3.138 ns (mean 2.880 ns), and no routed tree exists there
-yet. Until a routed run meets the limit, the chip should time our ports with the
+The block has not been shown to meet the 3.0 ns yet. On run r69 the project's
+clock check stopped before reading timing, since one net of the final database
+is only partly extracted; sign-off's clock check, which bounds how far the
+registers on port paths spread around their mean, passes there. On the routed
+design of run r23 the ``clk`` registers were reached at 3.129 to 4.602 ns at
+the slow corner (mean 3.546 ns, skew 1.473 ns) and at 2.233 to 3.269 ns at the
+typical corner. The trees of the present floorplan were built to about 2.4 to
+2.8 ns on estimated parasitics (runs r55 and r56), and the routed tree of r69
+has not been measured against the 3.0 ns. Until a routed run meets the limit, the chip should time our ports with the
 Liberty models of the hand-off, which are written from the routed design with
 its propagated clocks, and not with the 3.0 ns latency of the hand-off SDC.
 
@@ -397,38 +401,30 @@ Misses that still stand
 =======================
 
 Each of these stands in the pending list of the sign-off configuration with its
-figure. The figures come from the run named, and r23 is the last run that reached
-sign-off.
+figure. The figures come from the run named; r69 is the last run that reached
+sign-off, on the present floorplan. On r69, routing, antenna, LVS, crossings,
+clocks, IR and hold pass.
 
 =====================  ==============================================================  ==========
 check                  figure                                                          run
 =====================  ==============================================================  ==========
-setup and recovery     setup -4.63 ns in func, bist and tap at the slow corner         r23, r27
-                       (1,134 of 18,056 endpoints, TNS -628 ns) and recovery -3.77 ns
-                       on the reset tree (r23); on the present floorplan setup
-                       -0.59 ns after the tree, on estimated parasitics (r27)
-hold                   -0.060 ns slow and -0.062 ns fast at macro data inputs; in      r23
-                       shift and capture -0.42 ns at the ``rst_ctl_n`` synchronizer
-                       input and -0.06 ns output hold at ``s_axil_rdata`` (fast)
-clock insertion and    ``clk`` 3.129 to 4.602 ns at the slow corner against 3.0 ns,    r23
-skew                   skew 1.473 ns slow and 1.036 ns typical against 0.6 ns
-clock-pin slew         976 ps at the typical corner against 150 ps, 138 of 7,947       r23
-                       pins over
-slew and capacitance   567 pins over their slew limit (worst 6.81 ns) and 394 over     r23
-                       their capacitance limit (worst 900 fF), slow corner
-routing                2,149 checker markers and 456 shorts between nets after         r23, r26,
-                       detailed routing (r23); on the present floorplan the global     r27
-                       route overflows by 257 (r26) and 6,505 (r27), which stops the
-                       flow there
-antenna                336 nets over the antenna ratio of 200                          r23
-DRC                    221 violations in the metal layers; TopMetal1 covers about      r23
-                       21% against the kit's global minimum of 25%, and the abstract
-                       blocks TopMetal1, so the chip cannot add fill over the block
-LVS                    54 shorts between nets, from the router's shorts                r23
-crossings              a scan chain runs from the ``rst_ctl_n`` synchronizer's first   r23
-                       stage into a lockup latch; the stitch has been changed since,
-                       and no run has judged it yet
-four-state TAP reset   a reset by TMS alone leaves control outputs unknown in          r23
+setup                  -1.375 ns in func, bist and tap at the slow corner              r69
+                       (``u_mbist.expect_stage2[0]`` to ``u_mbist.pass_flags[12]``),
+                       563 of 18,387 endpoints, TNS -152 ns
+slew and capacitance   248 pins over their slew limit (worst 1.189 ns at a macro       r69
+                       data input against 0.595 ns) and 55 over their capacitance
+                       limit (worst 415.7 fF), slow corner
+parasitics             one net (``net28135``) only partly annotated by the             r69
+                       extraction; the timing views of the hand-off were not
+                       written from r69 for that reason, and the views in the
+                       repository are still run r23's
+clock insertion and    not measured on r69 (the project's clock check stops on the     r23
+skew                   same net); r23: ``clk`` 3.129 to 4.602 ns at the slow corner
+                       against 3.0 ns, skew 1.473 ns against 0.6 ns
+DRC                    not ended when this was written (NWell and latch-up decks       r69
+                       still running); the other decks reported no marker
+four-state TAP reset   a reset by TMS alone leaves control outputs unknown in          r23, r69
                        four-state gate simulation, by pessimism; proven by the
-                       formal checks on the RTL and after coarse synthesis
+                       formal checks on the RTL, after coarse synthesis and on the
+                       synthesized netlist
 =====================  ==============================================================  ==========

@@ -205,7 +205,8 @@ What follows
 
 - The ECO stage again on r66's routed database, with up to 20 rounds of
   route, then the finishing stage, ``make route-report`` (F1) and the
-  sign-off run.
+  sign-off run: made as run r69 (record r69), without ``make route-report``,
+  since F1 was read on the routed database above.
 - The detailed route took 2 hours 50 minutes on 8 threads, over an hour of it
   in the three antenna repairs. Global-route adjustments of 0.5, 0.3 and 0.1
   (Metal2, Metal3, Metal4 and 5, in place of 0.3, 0.1 and 0.05), which the

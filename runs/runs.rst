@@ -203,4 +203,13 @@ r67    c290702, --        global route     --        --      0         --       
                                                                                    second repair (setup -0.176); record r64
 r68    c290702, --        global route     --        --      2,616     --          r66's tree with 0.65, 0.5, 0.15; record
                                                                                    r64
+r69    c290702, a468cc9   sign-off         +0.18     431     0         0           r66's routed database through the ECO
+                                                                                   (20 rounds; 3 h 12 min of route),
+                                                                                   finishing stage and sign-off (8 threads);
+                                                                                   ECO setup -1.105 before, +0.001 on
+                                                                                   estimates, -0.751 extracted after its
+                                                                                   route; SIGNOFF FAIL: setup -1.375 (slow),
+                                                                                   248 slew and 55 capacitance misses, one
+                                                                                   net partly extracted; routing, antenna,
+                                                                                   LVS, crossings and clocks pass; record r69
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

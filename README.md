@@ -10,75 +10,54 @@ production test reaches it through twelve scan chains, a March C- memory BIST an
 an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block with
 14 SRAM macros.
 
-![Routed design of run r23, on the floorplan before the seven-row plan](runs/r23_layout.png)
-
-![Run r66 after the clock tree (commit 73027ef), on the current floorplan: capture registers along the macros' pin edges, taller north channels; its global route after the tree has no overflow](runs/r66_layout.png)
+![Final layout of run r69 (flow of commit a468cc9): the 14 SRAM macros on either side of the macro-free column, standard cells and fill between](runs/r69_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit a4007da, with two
-later changes to the TAP (see RTL freeze). Run r23, `make signoff` with the flow
-of commit 52e888a, continued from run r22's clock tree in a clean clone, took it
-through routing and GDS and into the complete sign-off run, every mode at the
-slow, typical and fast corners. Its verdict is SIGNOFF FAIL: 20 checks pass,
-crossings fails, and routing, antenna, DRC, LVS, slack, clocks and electrical are
-open. Every item that fails is listed in `signoff/pending` with its figure.
-Against run r13 the new floorplan cut the router's violations from 14,483 to 2,075
-and hold from -0.43 to -0.06 ns, but the clock tree, which met its targets on
-estimated parasitics, came out 0.7 ns later and 1.47 ns wide on the routed wires,
-and setup, recovery and slew still miss (record r23).
+later changes to the TAP (see RTL freeze). The latest complete run, r69, took
+run r66's routed database (flow of commit a468cc9, record r64) through the ECO
+stage, the finishing stage and GDS into the complete sign-off run, every mode at
+the slow, typical and fast corners (record r69). The run had not printed its
+verdict when this was written, because two of its DRC decks (NWell and
+latch-up) were still running after 90 minutes; the others had reported no
+marker. It cannot pass: parasitics fails and is not on the pending list of
+that commit, so its verdict is SIGNOFF FAIL. Routing, antenna, LVS, crossings
+and clocks, which were open or failing at run r23, now pass, and so do IR,
+bench, coverage, equivalence, gate simulation, power and the mutant check.
+What fails:
 
-Since r23 the floorplan has seven rows of at most two macros, the pins are on
-the requirements' sides, Metal4 is blocked over every macro, and the flow no
-longer routes on a global route that overflows. With the macro-free column at
-the east edge (runs r26 to r46), the global route after the clock tree
-overflowed by 257 to 6,505, because the nets from the west halves of the rows
-had only 192 um of channels to cross the band of rows north of the spine; no
-layer setting, number of rip-up rounds or exchange of rows brought that to zero
-(record floorplan-trials). Since commit 4c2cb1c the column lies in the middle of the
-core, beside both macros of every row, with 52 um channels at the ends (commit
-8aaa6fb), way 1 beside the spine and tags 0 and 1 one row beyond it, and no
-cells in the pocket beside tag 1. On that plan (trial r52, 3 threads) the
-global route after the tree ended without overflow and without
-`-allow_congestion`, with 7.14 m of wire, against 2,322 of overflow for the
-same flow with the column at the east edge (r35). After the flow's repair on
-the global routes, setup missed by 0.615 ns and hold by 0.082 ns, so the timing
-gate before detailed routing (0.2 ns) stopped r52.
+- slack: setup -1.375 ns at the slow corner in func, bist and tap
+  (`u_mbist.expect_stage2[0]` to `u_mbist.pass_flags[12]`), 563 of 18,387
+  endpoints; hold and recovery pass;
+- electrical: 248 pins over their slew limit and 55 over their capacitance at
+  the slow corner;
+- parasitics: one net (`net28135`) annotated only in part by the extraction,
+  which also stops the own checks `handoff`, `phys-clock` and `phys-slew`
+  before they read any timing, so the hand-off views of r69 are not written.
 
-Runs r55 and r56 took the committed flow through the tree and the global route
-(3 threads). The flow no longer times scan shift paths at `clk`, the tree's
-repair sizes freely to a 0.2 ns margin, and from r56 on every clock gate with
-more than 40 registers or 600 um of spread is split by place. Both global
-routes ended without overflow. After two repairs on the global routes, setup
-missed by 1.040 ns (r55) and 0.918 ns (r56), at read-data capture registers
-that placement put near the spine, so their nets from the macros go round the
-rows (record r56). The timing gate stopped both.
+Every one of them is now listed in `signoff/pending` with its figure, and the
+five rows under which nothing failed any more (routing, antenna, LVS,
+crossings, clocks) have been removed. The misses in slack and electrical share one cause, read on r69's
+nets: the flow estimates less wire capacitance than the extraction of the
+routed design gives, by 1.2 to 2.5 times on the nets read, so every repair
+before the final extraction, the ECO's own included, sized and buffered for
+lighter loads. The ECO's repair had reached +0.001 ns on its estimates and read
+-0.751 ns after its route (nominal extraction). Calibrating the flow's wire
+resistance and capacitance to this layout's extraction is the next change.
 
-Since commit dd3a167 the 832 capture registers are fixed beside their macro's
-pins during global placement (run r58: all within 150 um of their pin, placed
-wire 4.54 m against r56's 4.55 m). The global route after the tree then
-overflowed by 481, across the macro-free column at the spine's edge, where
-r56 had had no margin (record r58). Filling the column only in part cost 14%
-of placed wire (r59, r60). The power grid's via stacks from the rails to
-TopMetal1, as wide as the straps, took a fifth of the vertical tracks; since
-commit 1a2cda1 they take two cuts a layer, which gave the global router 22%
-more Metal2 and Metal4 and cleared the column (r62). Its overflow, 583, lay
-at the north data channel's and the north strip's eastern mouth beside the
-column. Since commit 73027ef the spine gives 6% of the free height to those
-two (north strip 52.9 um, north data channel 139.9 um, spine 381.8 um), and
-the TopMetal1 straps are 5 um wide, which covers 26.5% of TopMetal1 by their
-width and pitch. Run r66 (3 threads to the global route) placed 4.23 m of wire
-against r62's 4.50 m, ended the tree's repair at +0.178 ns against its 0.2 ns
-margin, and routed globally after the tree without overflow (6.53 m); after
-the flow's repair, timing on the global routes read setup -0.053 ns and hold
--0.161 ns, within the timing gate, so it is the first run on this floorplan
-to go on to detailed routing (record r64). Its detailed route ended without
-violations and without antenna violations (5.50 m of wire, 2 hours 50 minutes
-on 8 threads). The ECO stage then repaired setup from -1.105 ns to +0.001 ns
-and hold from -0.058 ns to +0.052 ns on the changed nets' estimates, but its
-route of the 588 changed nets stopped after round 2 with 936 violations, and
-the stage was stopped; since commit 70a4e80 (with the ECO settings in
-`flow/config_eco.mk`) its route may take 20 rounds. So r66 has no finished
-database, GDS or sign-off run yet, and the table below gives r23's figures
-where a later run did not measure them.
+How the floorplan got here: r23 (commit 52e888a) routed on a global route
+that overflowed by 1,799 and ended with 2,075 router violations, 54 LVS shorts,
+setup -4.63 ns and a clock tree 0.7 ns later on routed wires than planned
+(record r23). Since then the floorplan has seven rows of at most two macros,
+the pins on the requirements' sides, Metal4 blocked over every macro, and the
+flow no longer routes on a global route that overflows (records
+floorplan-trials, r56, r58). The macro-free column lies in the middle of the
+core; the read-data capture registers are fixed beside their macros' pins
+during global placement (commit dd3a167); the rails' via stacks to TopMetal1
+take two cuts a layer (commit 1a2cda1); and the spine gives 8% and 20% of the
+free height to the north strip and north data channel (commit 73027ef), with
+5 um TopMetal1 straps. On that floorplan r66 routed globally after the tree
+without overflow, passed the timing gate on the global routes (setup -0.053 ns,
+hold -0.161 ns) and routed in detail without violations (record r64).
 
 ## Targets and results
 
@@ -95,21 +74,23 @@ means the figure has not been measured.
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
 | RTL coverage, lines and branches | 90% each | 98.8% / 96.3% (landing checks); sign-off coverage passes | landing checks a4007da; r23, 52e888a |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced); other runs on unchanged inputs kept 28 as a survivor, 25 of 30 (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | landing check of 3203bb7; 25 of 30 on c8b87a7, f990a37, 095d5da and 0daee39 |
-| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | slow corner: clk 3.129 to 4.602 ns, skew 1.473 ns; typical 2.233 to 3.269 ns, skew 1.036 ns (phys-clock fails) | r23, 52e888a |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced); other runs on unchanged inputs kept 28 as a survivor, 25 of 30 (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open; r69's sign-off run: 26 of 30 and 18 of 20 | landing check of 3203bb7; 25 of 30 on c8b87a7, f990a37, 095d5da and 0daee39; r69, a468cc9 |
+| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | not measured on r69: phys-clock stops on a partly extracted net (sign-off's clocks check passes); r23: slow corner clk 3.129 to 4.602 ns, skew 1.473 ns; typical 2.233 to 3.269 ns, skew 1.036 ns | r69, a468cc9; r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
-| hold buffers | under 10% of cell area | 1,154 cells, 19,028 um2, 1.86% | r23, 52e888a |
+| hold buffers | under 10% of cell area | 516 cells, 8,421 um2, 0.82% | r69, a468cc9 |
 | static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
-| TopMetal2 in the block | none | none | r23, 52e888a |
+| TopMetal2 in the block | none | none | r69, a468cc9 |
 | global-route overflow | none | 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m) | r66 (3 threads), 73027ef; r62, 1a2cda1 |
 | setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns: gate passed; r65 (9% and 22%): setup -0.312 ns, stopped | r66 (3 threads), 73027ef |
-| detailed-route violations | none | 0 after the detailed route and its three antenna repairs (0 antenna nets); the ECO's route of 588 changed nets left 936 after its round 2 and was stopped; r23: 2,075 (2,149 sign-off markers, 456 shorts) | r66, 3fa678d; r23, 52e888a |
-| sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; crossings fails; routing, antenna, DRC (221 metal-layer markers), LVS (54 shorts), slack, clocks and electrical open; goals pass | r23, 52e888a |
-| scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains; 0 unknown control outputs; SVF replay passes) | r23, 52e888a |
+| detailed-route violations | none | 0 after the detailed route and its three antenna repairs (r66); 0 after the ECO's route of 588 changed nets and its two antenna repairs, and sign-off's routing, antenna and LVS checks pass (r69); r23: 2,075 (2,149 sign-off markers, 456 shorts) | r66, 73027ef; r69, a468cc9; r23, 52e888a |
+| sign-off, every mode and corner | SIGNOFF PASS | FAIL, since parasitics fails outside the pending list (one net partly extracted; the verdict line was not yet printed); slack (setup -1.375 ns, slow) and electrical (248 slew, 55 capacitance misses, slow) open; routing, antenna, LVS, crossings, clocks, IR and the function checks pass; DRC had not ended (NWell and latch-up decks still running; the other decks reported no marker); r23: SIGNOFF FAIL with 20 checks passing | r69, a468cc9; r23, 52e888a |
+| scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 and 628 flops; 0 unknown control outputs; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch) | r69, a468cc9 |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
 something. The bench figures come from `make bench` on the RTL of c290702, the
-coverage percentages from the landing checks of a4007da, and the rest from r23.
+coverage percentages from the landing checks of a4007da, and the rest from the
+runs named in each row (r69 for the routed, final design; r23 where r69 gave
+no figure).
 
 ## What is needed
 
@@ -129,9 +110,13 @@ check and the floorplan check, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS, the
 chain definition, the complete `signoff run`, and then the project's own checks,
-each counted. From the tree on, run r23 took 44 minutes to the global route with
-its repair, 57 for detailed routing and a few for the finishing stages, and its
-sign-off run 56 minutes more. `make signoff SIGNOFF_ARGS=--record`
+each counted. Runs r66 and r69 together took about 7 hours 40 minutes to the
+GDS on the committed thread counts: 17 minutes from synthesis to detailed placement, 27
+for the clock tree, 27 for the global route with its repair, 2 hours 57 minutes
+for the detailed route with its antenna repairs, 3 hours 23 minutes for the ECO
+stage (3 hours 12 of them in its route) and 8 minutes for the finishing
+stages (r66 to the detailed route, r69 from the ECO on); the sign-off run took
+over an hour more. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the check `record` compares against.
 
 | command | what it does |
