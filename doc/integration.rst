@@ -57,9 +57,10 @@ design of run r23 the ``clk`` registers were reached at 3.129 to 4.602 ns at
 the slow corner (mean 3.546 ns, skew 1.473 ns) and at 2.233 to 3.269 ns at the
 typical corner. The trees of the present floorplan were built to about 2.4 to
 2.8 ns on estimated parasitics (runs r55 and r56), and the routed tree of r69
-has not been measured against the 3.0 ns. Until a routed run meets the limit, the chip should time our ports with the
-Liberty models of the hand-off, which are written from the routed design with
-its propagated clocks, and not with the 3.0 ns latency of the hand-off SDC.
+has not been measured against the 3.0 ns. Until a routed run meets the limit,
+the chip should time our ports with the Liberty models of the hand-off, which
+are written from the routed design with its propagated clocks, and not with
+the 3.0 ns latency of the hand-off SDC.
 
 Resets
 ======
@@ -205,7 +206,9 @@ held at the ideal supply, so it is the block's share of the chip's budget. The
 drops of the levels add, so the chip must keep its own drop from the pads to our
 taps within what its total budget leaves after our share. Run r23 measured 0.89%
 (VSS, the worse rail) at 1.25 times the workload and 0.35% at 1.25 times scan
-shift. No run on the present floorplan has measured it.
+shift. On the present floorplan, sign-off's IR check passed on run r69 at the
+workload's power; the project's check at 1.25 times had not run on r69 when
+this was written.
 
 TopMetal2
 ---------
