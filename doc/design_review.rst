@@ -321,7 +321,7 @@ run records, and a run that has not been made yet covers nothing.
      - Mended in the flow. Since commit 73027ef the north strip takes 8% of the
        free height beside the spine, 52.92 um (about 252 tracks on Metal3 and
        Metal5). Measured: r48's global route after the tree overflowed by 8
-       above y = 1,500 um; r62's (north strip about 30 um) overflowed at the
+       above y = 1,500 um; r62's (north strip 41.58 um) overflowed at the
        strip's and the north data channel's east mouth beside the column;
        r66's ended without overflow, and its detailed route without
        violations (record r64).

@@ -185,8 +185,15 @@ What follows
 - The ECO's repair estimates the nets that it changes from placement; on
   this floorplan that makes its buffers too weak for their routes. Taking
   them from a global route of the changed nets needs a global route in the
-  stage (the incremental router in the ECO holds no routes to start from:
-  repair_design stopped on RSZ-0074 when asked to use it).
+  stage (the incremental router in the ECO holds no routes to start from: in
+  a copy of the stage's script set to take parasitics from global routes,
+  repair_design stopped on RSZ-0074).
+- A trial of the ECO on r66's routed database with each corner's extraction
+  scaled as sign-off scales it (by 1.11 and 0.89; sign-off's note gives 1.12
+  and 0.88) and a 0.1 ns setup margin read setup -1.700 ns (605 endpoints)
+  before its repair and +0.104 ns on estimates after it, changing 494 cells
+  and 1,180 nets; its route had not ended when this was written, and the
+  change is not committed.
 - The ECO's route took over three hours on 8 threads, most of it in rounds
   that ran on one thread around two clusters of markers, and each antenna
   repair ran its rounds again.

@@ -36,8 +36,8 @@ What fails:
 
 Every one of them is now listed in `signoff/pending` with its figure, and the
 five rows under which nothing failed any more (routing, antenna, LVS,
-crossings, clocks) have been removed. The misses in slack and electrical share one cause, read on r69's
-nets: the flow estimates less wire capacitance than the extraction of the
+crossings, clocks) have been removed. The misses in slack and electrical appear
+to share one cause, inferred from seven of r69's nets read by hand: the flow estimates less wire capacitance than the extraction of the
 routed design gives, by 1.2 to 2.5 times on the nets read, so every repair
 before the final extraction, the ECO's own included, sized and buffered for
 lighter loads. The ECO's repair had reached +0.001 ns on its estimates and read
@@ -115,8 +115,8 @@ GDS on the committed thread counts: 17 minutes from synthesis to detailed placem
 for the clock tree, 27 for the global route with its repair, 2 hours 57 minutes
 for the detailed route with its antenna repairs, 3 hours 23 minutes for the ECO
 stage (3 hours 12 of them in its route) and 8 minutes for the finishing
-stages (r66 to the detailed route, r69 from the ECO on); the sign-off run took
-over an hour more. `make signoff SIGNOFF_ARGS=--record`
+stages (r66 to the detailed route, r69 from the ECO on); r69's sign-off run
+had taken over two hours and not ended when this was written. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the check `record` compares against.
 
 | command | what it does |
