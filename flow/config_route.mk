@@ -13,6 +13,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVIN_FLOW)/scripts/global_route_layers.tcl
 # at the column's east edge in the north data channel and 100 rounds cleared
 # it (trial r73).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+# The repairs' incremental routes take 20 rounds and may leave overflow, which
+# the stage clears at its end by routing again (global_route_layers.tcl).
+export GLOBAL_ROUTE_INCREMENTAL_ITERATIONS = 20
 # Timing is repaired again on the global routes, since the long nets across
 # the rows are first seen there (a nor2b_1 drove 579 fF at r13).
 export SKIP_INCREMENTAL_REPAIR = 0

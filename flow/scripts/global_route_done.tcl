@@ -4,6 +4,38 @@
 # GLOBAL_ROUTE_SLACK_LIMIT of closing; otherwise the repair's estimates are not
 # what the router will have to meet. The failing database is kept for reading.
 set limit $::env(GLOBAL_ROUTE_SLACK_LIMIT)
+
+# Overflow of the global routes, summed over the gcells of every routing
+# layer as the router last wrote it into the database (it matches the
+# router's own total: 4 on Metal4 and 2 on Metal5 on trial r73's first route).
+# A database without any usage has no routes to count, and stops the flow.
+proc ::levin_route_overflow {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set nx [llength [$grid getGridX]]
+  set ny [llength [$grid getGridY]]
+  set total 0
+  set used 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} {
+      continue
+    }
+    for {set x 0} {$x < $nx} {incr x} {
+      for {set y 0} {$y < $ny} {incr y} {
+        set usage [$grid getUsage $layer $x $y]
+        set used [expr {$used + $usage}]
+        set over [expr {$usage - [$grid getCapacity $layer $x $y]}]
+        if {$over > 0} {
+          set total [expr {$total + $over}]
+        }
+      }
+    }
+  }
+  if {$used <= 0} {
+    utl::error FLW 986 "The database holds no global-route usage; the overflow cannot be counted."
+  }
+  return [expr {int(round($total))}]
+}
+
 proc ::levin_route_timing {limit} {
   estimate_parasitics -global_routing
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -41,6 +73,51 @@ if {$setup < $limit || $hold < $limit} {
   utl::error FLW 976 [format "Timing on the global routes misses by more than %.2f ns; no detailed route." [expr {-$limit}]]
 }
 
+# Overflow left by the incremental routes
+# The repairs' incremental routes may leave overflow (global_route_layers.tcl).
+# An empty incremental route writes the router's present usage into the
+# database; where any overflow is left, the design is routed again from the
+# start with the full rounds and without leave to overflow, so the router
+# stops the flow if it cannot clear it, and timing is read again on the new
+# routes.
+proc ::levin_route_clear {limit} {
+  set report $::env(REPORTS_DIR)/congestion_incremental.rpt
+  file delete -force $report
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report
+  set overflow [::levin_route_overflow]
+  # The router's report of the same route lists each overflowing gcell edge,
+  # and is not written where none overflows (r73's route without overflow
+  # left the report of the run before it in place); the two must agree on
+  # whether any overflow is left.
+  set edges 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set edges [regexp -all {violation type} [read $stream]]
+    close $stream
+  }
+  utl::info FLW 982 "Overflow left by the incremental routes: $overflow ($edges overflowing edges reported)."
+  if {($overflow > 0) != ($edges > 0)} {
+    utl::error FLW 987 "The overflow counted in the database ($overflow) and the router's report ($edges edges) disagree."
+  }
+  if {$overflow == 0} {
+    return
+  }
+  if {[catch {::levin_global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+    utl::error FLW 983 "The global route again from the start left overflow: $message"
+  }
+  utl::info FLW 984 "Routed again from the start: overflow [::levin_route_overflow]."
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_reroute.log
+  lassign [::levin_route_timing $limit] setup hold
+  if {$setup < $limit || $hold < $limit} {
+    report_checks -path_delay max -group_path_count 8 -fields {slew cap fanout net} -digits 3
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt-timing.odb
+    utl::error FLW 985 [format "Timing on the new global routes misses by more than %.2f ns; no detailed route." [expr {-$limit}]]
+  }
+}
+
 # Antenna margin
 # Nets within ANTENNA_MARGIN_GRT percent of the antenna limit on their global
 # routes get diodes as well, since routed wires run longer than their guides
@@ -51,3 +128,5 @@ if {!$::env(SKIP_ANTENNA_REPAIR)} {
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 }
+
+::levin_route_clear $limit

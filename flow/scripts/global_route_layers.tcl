@@ -26,3 +26,30 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Incremental global routes
+# Every repair after the first route routes the nets that it changed again.
+# Where that leaves overflow, the router adds the nets through the overflowing
+# gcells and routes again, up to 30 times, each with the full rounds of rip-up.
+# r71's tree needed 78 rounds to clear its first route, which leaves the data
+# channels' mouths at the east macros full, and one buffer of the stage's
+# repair then held the router in those rounds for over half an hour (trial
+# r73). The incremental routes may therefore leave overflow, with
+# GLOBAL_ROUTE_INCREMENTAL_ITERATIONS rounds each; the overflow left at the end
+# of the stage is counted in global_route_done.tcl, which routes the design
+# again from the start where any is left, so the rule stands that no overflow
+# reaches the detailed router.
+rename ::global_route ::levin_global_route
+proc ::global_route {args} {
+  set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+  if {$incremental} {
+    lappend args -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_INCREMENTAL_ITERATIONS)
+  }
+  uplevel 1 [list ::levin_global_route {*}$args]
+  if {!$incremental} {
+    # The repair's own incremental routes take the router's settings of the
+    # last call, so they are set here for those that follow the first route.
+    grt::set_allow_congestion 1
+    grt::set_congestion_iterations $::env(GLOBAL_ROUTE_INCREMENTAL_ITERATIONS)
+  }
+}
