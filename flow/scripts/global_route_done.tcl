@@ -5,37 +5,6 @@
 # what the router will have to meet. The failing database is kept for reading.
 set limit $::env(GLOBAL_ROUTE_SLACK_LIMIT)
 
-# Overflow of the global routes, summed over the gcells of every routing
-# layer as the router last wrote it into the database (it matches the
-# router's own total: 4 on Metal4 and 2 on Metal5 on trial r73's first route).
-# A database without any usage has no routes to count, and stops the flow.
-proc ::levin_route_overflow {} {
-  set grid [[ord::get_db_block] getGCellGrid]
-  set nx [llength [$grid getGridX]]
-  set ny [llength [$grid getGridY]]
-  set total 0
-  set used 0
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] == 0} {
-      continue
-    }
-    for {set x 0} {$x < $nx} {incr x} {
-      for {set y 0} {$y < $ny} {incr y} {
-        set usage [$grid getUsage $layer $x $y]
-        set used [expr {$used + $usage}]
-        set over [expr {$usage - [$grid getCapacity $layer $x $y]}]
-        if {$over > 0} {
-          set total [expr {$total + $over}]
-        }
-      }
-    }
-  }
-  if {$used <= 0} {
-    utl::error FLW 986 "The database holds no global-route usage; the overflow cannot be counted."
-  }
-  return [expr {int(round($total))}]
-}
-
 proc ::levin_route_timing {limit} {
   estimate_parasitics -global_routing
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -75,31 +44,34 @@ if {$setup < $limit || $hold < $limit} {
 
 # Overflow left by the incremental routes
 # The repairs' incremental routes may leave overflow (global_route_layers.tcl).
-# An empty incremental route writes the router's present usage into the
-# database; where any overflow is left, the design is routed again from the
-# start with the full rounds and without leave to overflow, so the router
-# stops the flow if it cannot clear it, and timing is read again on the new
-# routes.
+# An empty incremental route reports the router's present usage; where any
+# overflow is left, the design is routed again from the start with the full
+# rounds and without leave to overflow, so the router stops the flow if it
+# cannot clear it, and timing is read again on the new routes.
+proc ::levin_route_overflow {output} {
+  # The router's layer table ends in a line "Total <resource> <demand>
+  # <usage> <max H> / <max V> / <overflow>". Without it, or without any
+  # demand (a router that holds no routes), the overflow is not known.
+  if {![regexp -line {^Total\s+\d+\s+(\d+)\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output -> demand overflow]} {
+    utl::error FLW 987 "The router's congestion report holds no total line; the overflow is not known."
+  }
+  if {$demand == 0} {
+    utl::error FLW 986 "The router reports no demand; it holds no routes, so the overflow is not known."
+  }
+  return $overflow
+}
+
 proc ::levin_route_clear {limit} {
-  set report $::env(REPORTS_DIR)/congestion_incremental.rpt
-  file delete -force $report
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $report
-  set overflow [::levin_route_overflow]
-  # The router's report of the same route lists each overflowing gcell edge,
-  # and is not written where none overflows (r73's route without overflow
-  # left the report of the run before it in place); the two must agree on
-  # whether any overflow is left.
-  set edges 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set edges [regexp -all {violation type} [read $stream]]
-    close $stream
+  utl::redirectStringBegin
+  set failed [catch {global_route -end_incremental -verbose} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {$failed} {
+    error $message
   }
-  utl::info FLW 982 "Overflow left by the incremental routes: $overflow ($edges overflowing edges reported)."
-  if {($overflow > 0) != ($edges > 0)} {
-    utl::error FLW 987 "The overflow counted in the database ($overflow) and the router's report ($edges edges) disagree."
-  }
+  set overflow [::levin_route_overflow $output]
+  utl::info FLW 982 "Overflow left by the incremental routes: $overflow."
   if {$overflow == 0} {
     return
   }
@@ -108,7 +80,7 @@ proc ::levin_route_clear {limit} {
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
     utl::error FLW 983 "The global route again from the start left overflow: $message"
   }
-  utl::info FLW 984 "Routed again from the start: overflow [::levin_route_overflow]."
+  utl::info FLW 984 "Routed again from the start without overflow."
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_reroute.log
   lassign [::levin_route_timing $limit] setup hold
   if {$setup < $limit || $hold < $limit} {
