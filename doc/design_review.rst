@@ -356,7 +356,11 @@ run records, and a run that has not been made yet covers nothing.
        rc-fit) it is seen: after r70's tree the byte clock gates failed by
        up to 1.95 ns on paths from ``tag_q`` over 2.5 mm, and with stronger
        timing weights in global placement r71's tree left them at -0.08 ns
-       (record r70). Open.
+       (record r70). On r71's global routes the queue gates' enables from
+       the tag compare failed by 2.38 ns before repair and the stage's repair
+       ended at -1.774 ns there, since the launching tag capture branch comes
+       out 1.1 ns late and nets on the path run round macro rows (record
+       r74). Open.
      - setup at the byte clock gates, each full run
    * - R37
      - The column holds about 32 TopMetal1 straps of both nets, not 16, so it

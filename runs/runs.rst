@@ -229,4 +229,12 @@ r73    c290702, --        global route     --        --      0         --       
                                                                                    stage's repair then ran over 30 minutes in
                                                                                    the resizer's incremental routes and was
                                                                                    stopped; record r70
+r74    c290702, 233d2b9   global route     +0.052    373     0         --          r71's tree, global-route stage with
+                                                                                   incremental routes of 20 rounds (3
+                                                                                   threads): first route 78 rounds, no
+                                                                                   overflow; repair_design 176 s; setup
+                                                                                   repair on the global routes from -2.469
+                                                                                   to -1.774 (437 endpoints) in 59 min;
+                                                                                   stopped in the antenna repair's
+                                                                                   incremental route; record r74
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

@@ -56,8 +56,17 @@ route then overflowed, with global-route adjustments raised just before it
 (commit 0575f6a, since reverted in c597c78). With the earlier
 adjustments and 100 rounds of rip-up, the same tree routed globally without
 overflow (trial r73), but the repair on those routes stalled in the resizer's
-incremental routes and was stopped. No run on the fitted loads has reached
-detailed routing yet.
+incremental routes and was stopped. The global-route stage now lets its
+incremental routes leave overflow and routes again from the start if any is
+left at its end (commits e26ae9c, 233d2b9); run r74 then repaired the same
+tree on its global routes in 59 minutes, from -2.469 to -1.774 ns (437
+endpoints), and was stopped in the antenna repair's incremental route (record
+r74). The global routes lose that time where nets cross a macro row: the
+macros block Metal2 to Metal4, so such a net runs round the row's end (587
+signal and 34 clock nets over twice their pins' distance), which neither the
+placement estimate nor the tree builder sees, and the tag capture clock
+branch came out 1.1 ns later than the tree planned. No run on the fitted
+loads has reached detailed routing yet.
 
 How the floorplan got here: r23 (commit 52e888a) routed on a global route
 that overflowed by 1,799 and ended with 2,075 router violations, 54 LVS shorts,
@@ -96,8 +105,8 @@ means the figure has not been measured.
 | hold buffers | under 10% of cell area | 516 cells, 8,421 um2, 0.82% | r69, a468cc9 |
 | static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
 | TopMetal2 in the block | none | none | r69, a468cc9 |
-| global-route overflow | none | 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 100 rounds (6.95 m) | r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c |
-| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC not reached: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71), r70 stopped on overflow and r73's repair on the global routes was stopped | r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; trial r73 |
+| global-route overflow | none | 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 78 of 100 rounds (6.95 m) | r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
+| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), so the gate is not met; r74 was stopped before the gate's own reading | r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
 | detailed-route violations | none | 0 after the detailed route and its three antenna repairs (r66); 0 after the ECO's route of 588 changed nets and its two antenna repairs, and sign-off's routing, antenna and LVS checks pass (r69); r23: 2,075 (2,149 sign-off markers, 456 shorts) | r66, 73027ef; r69, a468cc9; r23, 52e888a |
 | sign-off, every mode and corner | SIGNOFF PASS | FAIL: parasitics (one net partly extracted) and record fail outside the pending list; slack (setup -1.375 ns, slow) and electrical (248 slew, 55 capacitance misses, slow) open; routing, antenna, DRC, LVS, crossings, clocks, IR and the function checks pass; r23: SIGNOFF FAIL with 20 checks passing | r69, a468cc9; r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 and 628 flops; 0 unknown control outputs; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch) | r69, a468cc9 |
