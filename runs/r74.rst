@@ -33,7 +33,9 @@ router that holds no routes); both were seen to fail on such input. A first
 version read the router's report file, which incremental routes do not
 write even where they leave overflow (r74's routes after repair_design warned
 GRT-0115 and wrote none); commit 233d2b9 replaced it before r74's stage
-reached that point, so r74 ran with 233d2b9's hook.
+reached that point, so r74 ran with 233d2b9's hook. r74 was stopped before
+the stage's end, so neither the reading of the overflow left nor the route
+from the start has yet run in a flow run.
 
 Figures
 -------
