@@ -70,8 +70,8 @@ Where the global routes lose the time
 
 r71's tree was read twice in separate sessions, with the fitted wire RC: on
 the placement estimate, and on a global route of its own (40 rounds, with
-leave to overflow, no repair), for the three endpoints that r74's repair
-ended on.
+leave to overflow, no repair), for three endpoints that r74's repair named
+as its worst while it ran.
 
 =====================================================  ===========  ===========
 endpoint (slow corner)                                 placement    global
@@ -93,12 +93,11 @@ clock-gating check. Three things make up its loss:
   ``sg13g2_slgcp_1`` whose output net to its branch's first buffer is
   155.6 um long on the placement (slew 0.33 ns), and carries 154 fF on the
   global route (slew 0.97 ns, 0.80 ns through the gate): the clock net's
-  route is several times its distance. The leaf buffer above it drives
-  0.319 pF in 0.668 ns.
+  route is several times its distance. The buffer two levels above it,
+  ``clkbuf_4_7__f_clk_core``, drives 0.319 pF in 0.668 ns.
 - The capturing clock gate's clock pin sits at a leaf of the main tree and
-  sees the clock at 1.452 ns, over 1 ns before the registers below it, as
-  every clock gate of the tree does; the check thus has about 2.5 ns less
-  than a path between registers.
+  sees the clock at 1.452 ns, 2.5 ns before the launching register; only
+  this gate was read.
 - One data net on the path, ``_08574_`` (an ``sg13g2_nand4_1`` with one
   load, 192.8 um between its pins), carries 116 fF on the global route, a
   slew of 2.07 ns and a delay of 1.725 ns.
@@ -137,9 +136,44 @@ runs east to x = 850 um, round the row's end. The leaf net
 ``clknet_4_7__leaf_clk_core`` drives buffers at y = 1,157 and 1,535 um, on
 either side of data way 0 lo and table way 0, and its guides climb the die's
 west edge (x = 43 to 50 um). The tag capture gate copy
-``u_cell_split4`` drives registers on both sides of its macro row (its group
-of the clock-gate split spans the row), so its centre fell on the macro and
-the gate was legalized at the macro's corner (664, 1,013).
+``u_cell_split4`` drives 27 registers that lie in two channels, below data
+way 1 lo and above tag way 0, and stands at the rows' corner (664, 1,013),
+155.6 um from its branch's first buffer.
+
+Trial r76: clock loads grouped by channel
+-----------------------------------------
+
+Trial r76 tried the first of those on r71's placement inputs: the helper
+that parts a clock gate's registers by place (``split_by_place.tcl``, used by
+the clock-gate split and by the tree's split of nets over the fanout limit)
+first parted every group by channel, a load's channel being the one below the
+nearest macro above it on its side of the column (loads in the column join
+any group). The change was run from global placement through the tree on 3
+threads and is not committed. The split made 179 gate copies against r71's
+169. Both trees were then routed globally in separate sessions (100 rounds,
+no pin access, no repair) and read with the fitted RC:
+
+==============================================  ==============  ==============
+figure                                          r71's tree      r76's tree
+==============================================  ==============  ==============
+tree's repair, last pass (flow SDC)             +0.052 ns       -0.132 ns
+placement estimate, setup (4_cts.sdc)           -0.401 ns,      -0.645 ns,
+                                                TNS -5.5 ns     TNS -24.6 ns
+clock nets over twice their pins' distance      34 of 1,909     15 of 1,868
+signal nets over twice their pins' distance     587 of 15,948   586 of 15,972
+global routes: hold                             -1.581 ns       -0.390 ns
+global routes: store buffer ``pending[0]``      -3.600 ns       -4.725 ns
+global routes: ``queue_needs_entry[2]``         -4.026 ns       -5.112 ns
+global routes: worst queue gate enable          -3.686 ns       -4.617 ns
+==============================================  ==============  ==============
+
+The gated branches' output nets left the list of long clock nets; the clock
+nets still routed at over twice their distance are the tree builder's own
+leaf and delay nets (``clknet_leaf_32_clk_core`` 295 um between pins, 1,526
+um of guides). Hold improved, but setup at the named endpoints came out
+about 1 ns worse, before and after the tree. The trial did not decide for the
+change, and it was not committed. Layout picture of r76's tree:
+``r76_cts.png``.
 
 What follows
 ------------

@@ -237,4 +237,10 @@ r74    c290702, 233d2b9   global route     +0.052    373     0         --       
                                                                                    to -1.774 (437 endpoints) in 59 min;
                                                                                    stopped in the antenna repair's
                                                                                    incremental route; record r74
+r76    c290702, --        clock tree       -0.132    --      --        --          r71's inputs with clock loads grouped by
+                                                                                   channel (not committed; 3 threads); 179
+                                                                                   gate copies; clock nets over twice their
+                                                                                   pin distance 15 against 34 on a global
+                                                                                   route of each tree, setup at the worst
+                                                                                   endpoints about 1 ns worse; record r74
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================
