@@ -173,7 +173,9 @@ leaf and delay nets (``clknet_leaf_32_clk_core`` 295 um between pins, 1,526
 um of guides). Hold improved, but setup at the named endpoints came out
 about 1 ns worse, before and after the tree. The trial did not decide for the
 change, and it was not committed. Layout picture of r76's tree:
-``r76_cts.png``.
+``r76_cts.png`` (below).
+
+.. image:: r76_cts.png
 
 What follows
 ------------
