@@ -63,9 +63,8 @@ run records, and a run that has not been made yet covers nothing.
        half. A miss evicted V without it, filled L into way 2, and the store
        drained into L. Victim choice also missed a pending dirty bit.
      - high
-     - A victim's buffered words are drained into it before it is read, a word
-       that waits too long forces a drain, a fill replays requests of its set,
-       and a pending dirty write counts as dirty.
+     - A victim's buffered words are drained into it before it is read, a fill
+       replays requests of its set, and a pending dirty write counts as dirty.
      - bench run ``evict``, pipeline model
    * - R5
      - Only misses were compared with live entries. A hit to a just-filled line

@@ -361,7 +361,7 @@ write-back entry. The RTL still departs from the model here:
 #. The buffer keeps a drained word for exactly one more cycle, which with three
    stages is the model's rule. The drain offer is staged one cycle and is not made
    in a fill's grant cycle, and drains are also forced when the buffer is crowded or
-   a word is 63 cycles old. The model drains in every cycle whose S1 uses no data
+   must be emptied. The model drains in every cycle whose S1 uses no data
    macro.
 #. The RTL's miss entries also wait behind an entry fetching their object's table
    entry. The pipeline model has no table cache.
@@ -505,5 +505,5 @@ assertion is seen to fail. Neither of these runs is part of ``make model``.
 
 A line read is answered at the earliest in the cycle after it is sent, B
 responses come at any time, and there are no AXI4 error responses. Drains happen
-in every cycle that allows one, so a word that waits long and forced drains for age
-are not covered. The RTL's variants listed above are not modelled.
+in every cycle that allows one, so a word that waits long and forced drains are not
+covered. The RTL's variants listed above are not modelled.

@@ -468,10 +468,10 @@ module l1d_pipeline
     action_wait_index = wait_index;
     if (s3_op.fault != FAULT_NONE) begin
       fault = s3_op.fault;
-    end else if (held) begin
-      action = ACTION_HELD;
     end else if (s3_op.source == SOURCE_PORT && queue_match) begin
       action = ACTION_QUEUE;
+    end else if (held) begin
+      action = ACTION_HELD;
     end else if (wait_match) begin
       action = ACTION_WAIT;
     end else if (!s3_in_table) begin

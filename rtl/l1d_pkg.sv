@@ -15,9 +15,6 @@ package l1d_pkg;
   localparam int WB_ENTRIES = 2;
   localparam int REPLAY_ENTRIES = 4;
 
-  // A store word that waits this many cycles without any drain forces a drain slot
-  localparam int STORE_AGE_LIMIT = 63;
-
   // AXI4 IDs: reads of miss entry n use ID n, the write-back path reads on its own ID
   // and writes on the index of its write-back entry
   localparam logic [3:0] WB_READ_ID = 4'hF;

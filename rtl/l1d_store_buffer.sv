@@ -220,7 +220,6 @@ module l1d_store_buffer
   // Force a drain slot before the buffer could overflow. Counted are the
   // stores in S1 to S3, the one that may be accepted now and one more.
   logic [INDEX_BITS:0] occupied;
-  logic [5:0]          age;
   logic                crowded;
 
   always_comb begin
@@ -233,17 +232,6 @@ module l1d_store_buffer
   assign crowded = 32'(occupied) + 32'(stores_in_flight) + 32'(accepting) + 1 > STORE_ENTRIES;
   assign pending_any = pending != '0;
   assign empty = valid == '0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      age <= '0;
-    end else if (!pending_any || drain_fire != '0) begin
-      age <= '0;
-    end else if (age != 6'(STORE_AGE_LIMIT)) begin
-      age <= age + 6'd1;
-    end
-  end
-
-  assign force_drain = pending_any & (crowded | flush | age == 6'(STORE_AGE_LIMIT));
+  assign force_drain = pending_any & (crowded | flush);
 
 endmodule

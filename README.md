@@ -12,8 +12,9 @@ an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block wi
 
 ![Final layout of run r69 (flow of commit a468cc9): the 14 SRAM macros on either side of the macro-free column, standard cells and fill between](runs/r69_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit a4007da, with two
-later changes to the TAP (see RTL freeze). The latest complete run, r69, took
+The design is **not signed off**. The RTL is frozen at commit a4007da, with four
+later changes (see RTL freeze); every layout run below was made before the last
+two. The latest complete run, r69, took
 run r66's routed database (flow of commit a468cc9, record r64) through the ECO
 stage, the finishing stage and GDS into the complete sign-off run, every mode at
 the slow, typical and fast corners (record r69). It ended SIGNOFF FAIL.
@@ -213,11 +214,14 @@ replay on the bench, where all 11 runs pass (`tb/README.rst`, Mutants).
 
 The RTL is frozen at commit a4007da, and the specification says so in its section
 RTL freeze. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Two have been made, both in the TAP for design review
-R22: Test-Logic-Reset clears the BIST start request (commit e9cc838), and the
-controller keeps the standard's state encoding (commit c290702), since the one-hot
-state that synthesis chose never left an all-zero power-up state by TMS
-(`formal-tap-recoded` failed).
+test, named in its commit. Four have been made. Two are in the TAP for design
+review R22: Test-Logic-Reset clears the BIST start request (commit e9cc838), and
+the controller keeps the standard's state encoding (commit c290702), since the
+one-hot state that synthesis chose never left an all-zero power-up state by TMS
+(`formal-tap-recoded` failed). Two came from tests at the ports: S3 compares the
+replay queue ahead of the held test, so that a request to a held object no longer
+overtakes an older queued request to its line, and the store buffer no longer
+forces a drain for a word's age, which refused slots in streams of hits.
 
 ## Layout of the repository
 
