@@ -94,7 +94,8 @@ run records, and a run that has not been made yet covers nothing.
      - high
      - A clearing sweep of every tag and table word follows each release of
        ``rst_n`` and each BIST. BIST waits until requests are held and every
-       entry and buffer is empty. It destroys the cache contents, as documented.
+       entry and buffer is empty, except entries waiting for a held object. It
+       destroys the cache contents, as documented.
      - bench runs ``resets`` (random start state) and ``tap_bist``
    * - R8
      - The 60 um central channel holds 250 Metal2 and Metal4 tracks against about
@@ -157,8 +158,8 @@ run records, and a run that has not been made yet covers nothing.
      - high
      - The victim's tag is cleared before its buffered stores drain and it is
        read, and from then on the line counts as being in the write-back buffer.
-       Stores to it already in S1 to S3 wait behind the miss entry that chose
-       it. Loads already in flight answer with the data they read, which still
+       Stores to it wait, from the choice until the tag clear has passed S3,
+       behind the miss entry that chose it. Loads already in flight answer with the data they read, which still
        holds every older store.
      - bench run ``evict``
    * - R16
@@ -221,17 +222,17 @@ run records, and a run that has not been made yet covers nothing.
      - Test-Logic-Reset clears the request as ``trst_n`` does. Synthesis also
        recoded the controller one-hot, and from a power-up state that is not
        one-hot five TMS-high cycles never reached Test-Logic-Reset, so the
-       state keeps the standard's encoding. Four-state simulation cannot show a
-       reset by TMS alone, since an unknown controller state stays unknown in
-       the gates, so the proofs stand for it.
+       state keeps the standard's encoding. From a random power-up state five
+       TMS-high cycles can still start BIST, so ``trst_n`` must be asserted at
+       power-up.
      - ``make formal-tap`` (RTL: five TMS-high cycles reach Test-Logic-Reset
        from any state, and the request is low from the next falling edge of
        ``tck``), ``make formal-tap-recoded`` (the same after the flow's coarse
        synthesis), ``make formal-tap-netlist`` (the same on the gate-level
        netlist cut to the TAP's ``tck`` domain, with the kit's cell functions;
        passes on the synthesized netlist of ``c290702`` and on r23's routed
-       netlist); ``make netsim-xcheck-tms`` still fails, by four-state
-       pessimism
+       netlist); ``make netsim-xcheck-tms`` still fails, since a reset by TMS
+       alone can start BIST from a random power-up state
    * - R23
      - TopMetal1 covers 21 to 22% of every 200 um window (4 um straps every 18.9
        um), against the kit's global TopMetal1 density of 25 to 70% (TM1.c/d).

@@ -110,9 +110,10 @@ rst_n      clk       8 clk cycles (60 ns)   the whole cache: pipeline, miss     
                                             register except ID
 rst_ctl_n  clk_ctl   4 clk_ctl cycles       the AXI4-Lite slave only            the control master's
                      (60 ns)                                                    reset
-trst_n     tck       1 tck cycle, or 5 tck  the TAP, to Test-Logic-Reset with   the chip's TAP reset
-                     cycles with TMS high   IDCODE selected, and the TAP's
-                                            copy of the BIST status
+trst_n     tck       1 tck cycle, and at    the TAP, to Test-Logic-Reset with   the chip's TAP reset
+                     power-up; after that,  IDCODE selected, and the TAP's
+                     5 tck cycles with TMS  copy of the BIST status
+                     high may replace it
 =========  ========  =====================  ==================================  ========================
 
 ``rst_n`` must be asserted together with the load/store unit's and the memory
@@ -128,9 +129,10 @@ fault until they are written.
 and every control register keeps its value, since they all belong to the ``clk``
 domain. ``trst_n`` neither starts nor stops BIST. The sequencer keeps its result
 until the next start or ``rst_n``, and the TAP takes it again within three
-``tck`` cycles of leaving reset. Like any IEEE 1149.1 TAP, ours must be reset
-after power-up, by ``trst_n`` or by five ``tck`` cycles with TMS high, before it
-is used. ``trst_n`` must be released while TMS is high, so that the TAP stays in
+``tck`` cycles of leaving reset. ``trst_n`` must be asserted at power-up, from the
+chip's TRST or its power-on reset, as IEEE 1149.1 requires of a TAP without a
+power-up reset of its own. After that, five ``tck`` cycles with TMS high also reset
+the TAP. ``trst_n`` must be released while TMS is high, so that the TAP stays in
 Test-Logic-Reset over the release. The block's constraints give ``trst_n`` only
 a bound of half a ``tck`` period and no hold check against ``tck``, and that
 rests on this rule.
@@ -320,7 +322,7 @@ code     instruction   DR length   data register
 0001     IDCODE        32          32'h1A1D_0001: version 1, part 16'hA1D0,
                                    manufacturer 0 until the chip assigns one
 1000     BIST_START    1           captures 0, and Update-DR with a 1 starts
-                                   BIST unless it is busy
+                                   BIST unless a run is under way
 1001     BIST_STATUS   16          bit 0 done, bit 1 busy, bits 15:2 pass of
                                    macros 0 to 13 (0 until done)
 1111     BYPASS        1           captures 0
@@ -339,11 +341,9 @@ Memory BIST
 BIST is started and read through the TAP, and the hand-off contains the sequence
 as SVF (``bist.svf``, written by ``svf/bist_svf.py``). BIST runs at speed on
 ``clk``. The cache first stops accepting requests and drains, so the memory
-controller must answer every transaction in flight, and no object may be held by
-a relocation. The sequence is:
+controller must answer every transaction in flight. The sequence is:
 
-1. Reset the TAP, with ``trst_n`` and five ``tck`` cycles with TMS high. The TMS
-   sequence alone is enough on a chain without TRST.
+1. Reset the TAP, with ``trst_n`` and five ``tck`` cycles with TMS high.
 2. Load IDCODE and check 32'h1A1D_0001.
 3. Load BIST_START and shift a 1 through Update-DR.
 4. Wait at least 4,000 ``tck`` cycles and 200 us. BIST itself took 10,290 ``clk``
@@ -543,7 +543,8 @@ skew                   separate timing session on r69's slow SPEF, without derat
 IR drop at 1.25 times  the project's IR check stops on the same net on r69; sign-off   r69
                        reads 0.78% at the workload against 1.6%
 four-state TAP reset   a reset by TMS alone leaves control outputs unknown in          r23, r69
-                       four-state gate simulation, by pessimism; proven by the
-                       formal checks on the RTL, after coarse synthesis and on the
-                       synthesized netlist
+                       four-state gate simulation, and from a random power-up state
+                       it can start BIST, which the power-up ``trst_n`` excludes;
+                       the reset by TMS is proven by the formal checks on the RTL,
+                       after coarse synthesis and on the synthesized netlist
 =====================  ==============================================================  ==========

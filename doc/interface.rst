@@ -194,7 +194,8 @@ Latency
 A load or store accepted in cycle 0 is answered in cycle 4 when its object's
 table entry is resident and its line is resident too, or when it faults on bounds
 or permission with the entry resident. An object at or beyond ``TABLE_LENGTH``
-is also answered in cycle 4. This latency is exact, and the bench reports it as
+is also answered in cycle 4, unless it is being swept or is held, when it gets
+fault 2 after the release. This latency is exact, and the bench reports it as
 ``load_hit_latency_cycles``. Hits sustain one request per cycle.
 
 A request is answered later in these cases:
@@ -204,6 +205,7 @@ A request is answered later in these cases:
   entry,
 - it waits behind an older queued request to its line,
 - it was in S1 to S3 while a victim of its set was cleared,
+- it is a store to a line that a miss has chosen as victim,
 - its object is being swept or is held after a sweep.
 
 Its latency then depends on the memory controller or on software, and the block
@@ -350,18 +352,18 @@ at the boundary.
 Transactions
 ------------
 
-=====================  =======  ============  =======  ================================
+=====================  =======  ============  =======  ========================================
 transaction            channel  ID            length   address
-=====================  =======  ============  =======  ================================
+=====================  =======  ============  =======  ========================================
 line fill              read     miss entry    2 beats  ``base + offset``, 16-byte aligned
                                 number
-table fetch of a       read     miss entry    1 beat   ``TABLE_BASE + 8 * object``
+table fetch of a       read     miss entry    1 beat   ``TABLE_BASE + 8 * object``, modulo 2^32
 request                         number
-table fetch of a       read     15            1 beat   ``TABLE_BASE + 8 * object``
+table fetch of a       read     15            1 beat   ``TABLE_BASE + 8 * object``, modulo 2^32
 write-back
 write-back             write    buffer entry  2 beats  the line's address, full strobes
                                 0 or 1
-=====================  =======  ============  =======  ================================
+=====================  =======  ============  =======  ========================================
 
 Miss entries are numbered from 0 to ``MISS_ENTRIES - 1`` (at most 11), so read IDs
 12 to 14 are not used. The write-back buffer has two entries, and a write-back
@@ -537,7 +539,8 @@ LOST_OBJECT       23:0    object ID of that line (from the failing tag after a
                           parity error)
 LOST_OFFSET       31:4    ``offset[31:4]`` of that line, bits 3:0 read 0
 BIST_STATUS       0       done
-                  1       busy
+                  1       busy, the March test is running. Done and busy both read 0
+                          from a start until the cache has drained
                   15:2    pass of macros 0 to 13, read 0 until done
 ================  ======  ===========================================================
 
@@ -598,7 +601,7 @@ code     instruction   DR bits   data register
 =======  ============  ========  =================================================
 0001     IDCODE        32        32'h1A1D_0001
 1000     BIST_START    1         captures 0. Update-DR with a 1 starts BIST, unless
-                                 it is busy
+                                 a run is under way
 1001     BIST_STATUS   16        captured at Capture-DR. Bit 0 done, bit 1 busy,
                                  bits 15:2 pass of macros 0 to 13, read 0 until done
 1111     BYPASS        1         captures 0
@@ -616,8 +619,9 @@ bits     field          value
 0        fixed          1
 =======  =============  =============================================
 
-``trst_n`` alone never starts or stops BIST. BIST results stay readable until the
-next start or ``rst_n``.
+``trst_n`` alone never starts or stops BIST. A ``trst_n`` that falls within one
+``clk`` cycle of the falling ``tck`` edge in Update-DR may cancel that start. BIST
+results stay readable until the next start or ``rst_n``.
 
 Scan ports
 ==========
@@ -714,10 +718,10 @@ One word and one line
        being filled waits for the fill and gets its data. A request to the line
        being replaced misses and is served as below
    * - a victim with buffered stores
-     - every store accepted before the victim's tag is cleared is in the line
-       that is written back. A store to that line accepted after the clear
-       misses, waits for the write-back's B response, refetches the line and is
-       written into it
+     - every store answered before the line is written back is in it. A store
+       to the line that reaches S3 after a miss has chosen the line as victim
+       waits until its tag is cleared, then misses, waits for the write-back's
+       B response, refetches the line and is written into it
    * - a read behind a write-back of the same line
      - the refetch's AR is issued only after the write-back's B response, and the
        load returns the written-back data with any younger stores merged
@@ -734,11 +738,12 @@ then fetches from memory. Each held request occupies a miss entry. If more are
 held than there are entries, ``lsu_req_ready`` stays low and all traffic waits for
 the release.
 
-Requests to the object that were accepted before the start and are in flight
-complete with the old entry, and their stores are in the lines written back to the
-object's old place. Requests to other objects continue, except that
-``lsu_req_ready`` is low while the sweep reads the sets (about 260 cycles plus one
-per line cleared).
+A request to the object that was accepted before the start and is not answered
+by then may be held as well, and a held store is written to the object's new
+place after the release. Every store answered before RELOC_STATUS shows held is
+in the lines written back to the old place. Requests to other objects continue,
+except that ``lsu_req_ready`` is low while the sweep reads the sets (about 260
+cycles plus one per line cleared).
 
 RELOC_STATUS shows busy from the start until every write-back of the object has
 its B response, including victims that were buffered before the sweep started.
@@ -749,8 +754,10 @@ requests.
 
 A change of TABLE_BASE or TABLE_LENGTH applies to requests accepted after its B
 response, and the order is free for requests accepted while the write is in
-flight. The table cache is not emptied by a change of TABLE_BASE, so software
-changes it only before traffic starts, or after a reset of ``rst_n``.
+flight, or accepted earlier and not yet answered, since a waiting request is
+checked again when it replays. The table cache is not emptied by a change of
+TABLE_BASE, so software changes it only before traffic starts, or after a reset of
+``rst_n``.
 
 BIST during traffic
 -------------------
@@ -760,10 +767,12 @@ accepted complete and are answered, buffered stores drain, misses and write-back
 finish and a running sweep ends before BIST begins. Dirty lines still in the cache
 are not written back and are lost, with everything else in the cache. The clearing
 sweep follows BIST, and then ``lsu_req_ready`` rises. Control registers other than
-BIST_STATUS keep their values, and a held object stays held.
+BIST_STATUS keep their values, and a held object stays held. A RELOC_OBJECT write
+during BIST is answered OKAY, and its sweep runs after BIST.
 
-Requests waiting for a held object occupy miss entries, so BIST does not start
-until software releases the object. In production test no object is held.
+BIST does not wait for a held object. Requests waiting for it keep their miss
+entries through BIST and are answered after the release. In production test no
+object is held.
 
 Resets during traffic
 ---------------------
@@ -787,7 +796,10 @@ Resets during traffic
        registers included. A read is answered at once, with the reset value while
        ``rst_n`` is asserted. A write that the ``clk`` domain had applied but not
        yet acknowledged when ``rst_n`` was asserted is applied again after the
-       reset, so a RELOC_OBJECT write in that window starts a second sweep
+       reset, so a RELOC_OBJECT write in that window starts a second sweep. Here
+       ``rst_n`` counts from its internal reset, two ``clk`` edges after the
+       port, so a write that the ``clk`` domain acknowledged before then is
+       cleared by the reset, even if its B response comes after the port fell
    * - ``rst_ctl_n`` alone during traffic
      - the core channel and AXI4 master carry on. The AXI4-Lite outputs are not
        valid or ready while it is asserted, and a pending B or R response is
@@ -796,7 +808,8 @@ Resets during traffic
      - the write is applied once or not at all, never in part and never twice
    * - ``trst_n`` alone
      - the TAP goes to Test-Logic-Reset with IDCODE. BIST and the cache are not
-       affected
+       affected, except that a start may be cancelled as given under Test
+       access port
 
 First request after a reset
 ---------------------------

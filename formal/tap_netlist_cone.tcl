@@ -17,7 +17,7 @@ yosys cd levin_l1d
 
 # Mission inputs
 # test_mode and scan_en are held low as in the func, bist and tap modes, since
-# a reset by TMS alone is the TAP's power-up reset in mission use. The TAP is
+# the TAP is reset by TMS alone only in mission use. The TAP is
 # not scanned, and when left free neither input reached the cone of r23's
 # routed netlist or of the synthesized netlist of c290702.
 yosys delete -port w:test_mode w:scan_en

@@ -43,8 +43,9 @@ TDR 0;
 ENDIR IDLE;
 ENDDR IDLE;
 
-! Reset the TAP. TMS stays high for 5 TCK while TRST is asserted, so a chain
-! without TRST reaches Test-Logic-Reset as well.
+! Reset the TAP. TMS stays high for 5 TCK while TRST is asserted. On a chain
+! without TRST, the TMS sequence resets the TAP once the power-on reset has
+! asserted trst_n.
 TRST ON;
 RUNTEST RESET 5 TCK ENDSTATE RESET;
 TRST OFF;

@@ -174,7 +174,7 @@ module netsim_tb;
 
   // Resets asserted together, each released after its own minimum length.
   // The TAP is reset by trst_n, or with trst_n high by TMS held high for
-  // 5 tck cycles, which the specification allows in its place. A TMS reset
+  // 5 tck cycles, which may replace trst_n after power-up. A TMS reset
   // starts from an unknown TAP state, so rst_n and rst_ctl_n are then
   // asserted 25 clk cycles later and released once the TAP has reached
   // Test-Logic-Reset.

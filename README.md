@@ -192,7 +192,7 @@ each fails when it cannot run, and each was seen to fail on the bad inputs of
 | `scan-check` | 12 chains within 10 flops, a lockup latch at every clock-branch change, every `clk` and `clk_ctl` flop on a chain, no chain ending on a synchronizer's first stage |
 | `scan-shift` | a pattern shifted through every chain of the final netlist in Icarus, with the reset synchronizers bypassed (R14) |
 | `netsim-xcheck` | no control output unknown after minimum-length resets, four-state Icarus on the final netlist |
-| `netsim-xcheck-tms` | the same with the TAP reset by five TMS-high cycles instead of `trst_n`; it fails by four-state pessimism, since an unknown controller state stays unknown in the gates, and the proofs below stand for it |
+| `netsim-xcheck-tms` | the same with the TAP reset by five TMS-high cycles instead of `trst_n`; it fails, and from a random power-up state such a reset can start BIST (five TMS-high cycles can pass Update-DR while the instruction register holds BIST_START and the data register a 1), which the rule that `trst_n` is asserted at power-up excludes; the proofs below still hold for the TAP reset by TMS alone |
 | `netsim-svf` | the BIST SVF (IDCODE, BIST_START, wait, BIST_STATUS with every macro passing) replayed on the final netlist |
 | `formal-tap`, `formal-tap-recoded` | five rising `tck` edges with TMS high reach Test-Logic-Reset from any state, and the BIST start request is low from the next falling edge (abc pdr, unbounded); on the RTL, and again after the flow's coarse synthesis |
 | `formal-tap-netlist` | the same four properties on a gate-level netlist (`FORMAL_NETLIST`, by default the synthesized one), with the kit's Liberty cell functions, cut to the TAP's `tck` domain with the outputs of other clocks' registers left free; bad input: the netlist with the request flop holding its value (`formal-tap-netlist-selftest`) |
