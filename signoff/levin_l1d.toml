@@ -86,11 +86,26 @@ name = ["rst_n", "rst_ctl_n"]
 input_ns = [0.0, 10.0]
 modes = ["shift", "capture"]
 
-# Ports that the interface fixes
+# Output bits that the interface fixes
 [[allow]]
 what = "constant_output"
-names = ["m_axi_araddr", "m_axi_awaddr", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_arlen", "m_axi_awlen", "m_axi_awid", "s_axil_bresp", "s_axil_rresp"]
-reason = "AXI4 bursts are aligned INCR bursts of 8-byte beats, writes use one ID, and the AXI4-Lite slave answers only OKAY or SLVERR, so these bits are fixed as the interface specification states"
+names = ["m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_awlen", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "every burst is INCR with 8-byte beats, a write-back has two beats and a read one or two, so the sizes, burst types, AWLEN and ARLEN above bit 0 are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "reads are table entries or lines, 8-byte aligned, and writes are whole 16-byte lines, so these low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]"]
+reason = "the write ID is the write-back buffer entry, 0 or 1, so AWID bits 3:1 are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the control port answers only OKAY or SLVERR, so bit 0 of both responses is zero"
 
 [[allow]]
 what = "unread_input"
