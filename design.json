@@ -55,6 +55,7 @@
       "+test=tap_bist",
       "+test=reloc",
       "+test=table_wait",
+      "+test=held_order",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -275,6 +275,18 @@ module l1d_tb;
   longint    answer_cycles[$];
   longint    watched_line;
 
+  typedef struct {
+    longint    accepted;
+    bit        write;
+    bit [63:0] data;
+  } answer_t;
+
+  answer_t   answers[$];
+
+  // cycles with lsu_req_ready low while a stream is watched
+  bit        ready_watch;
+  longint    ready_low_cycles[$];
+
   function automatic bit chance(int percent);
     return int'($urandom_range(99)) < percent;
   endfunction
@@ -358,11 +370,16 @@ module l1d_tb;
             $display("trace %t: cycle %0d response ID %0d fault %0d", $realtime, cycle, lsu_rsp_id, lsu_rsp_fault);
           if (model.busy[lsu_rsp_id]
               && line_key(model.outstanding[lsu_rsp_id].request.object,
-                          model.outstanding[lsu_rsp_id].request.offset) == watched_line)
+                          model.outstanding[lsu_rsp_id].request.offset) == watched_line) begin
             answer_cycles.push_back(cycle);
+            answers.push_back('{model.outstanding[lsu_rsp_id].accepted,
+                                model.outstanding[lsu_rsp_id].request.write, lsu_rsp_data});
+          end
           model.respond(lsu_rsp_id, lsu_rsp_data, lsu_rsp_fault, cycle);
         end
         ready_low_count += longint'(!lsu_req_ready);
+        if (ready_watch && !lsu_req_ready)
+          ready_low_cycles.push_back(cycle);
         if (trace_ready && lsu_req_ready != ready_seen)
           $display("trace %t: lsu_req_ready %b in cycle %0d", $realtime, lsu_req_ready, cycle);
         ready_seen = lsu_req_ready;
@@ -758,6 +775,51 @@ module l1d_tb;
     $display("throughput window: %0d requests accepted in %0d cycles", measure_count, measure_last - measure_first + 1);
   endtask
 
+  // One store, or a few, to one half of resident lines, then a long run of loads of
+  // the same half. The loads keep that half busy, so the stores wait in the buffer
+  // for up to 600 cycles. The stream is all hits and must be taken in every cycle.
+  task automatic buffered_store_stream(bit [23:0] object, int lines);
+    int pattern[3][3];
+    int store_line;
+    int load_line;
+    int stalls;
+    real percent;
+
+    pattern = '{'{1, 64, 4}, '{8, 200, 2}, '{1, 600, 1}};
+    store_line = 0;
+    load_line = 0;
+    measure_count = 0;
+    ready_low_cycles.delete();
+    ready_watch = 1'b1;
+    for (int half = 0; half < 2; half++)
+      foreach (pattern[p])
+        repeat (pattern[p][2]) begin
+          for (int k = 0; k < pattern[p][0]; k++) begin
+            push(1'b1, object, line_offset(store_line, half), {$urandom, $urandom}, 8'($urandom) | 8'h01, 1'b1);
+            store_line = (store_line + 37) % lines;
+          end
+          for (int k = 0; k < pattern[p][1]; k++) begin
+            push(1'b0, object, line_offset(load_line, half), 64'd0, 8'hff, 1'b1);
+            load_line = (load_line + 1) % lines;
+          end
+        end
+    drain();
+    ready_watch = 1'b0;
+
+    stalls = 0;
+    foreach (ready_low_cycles[i])
+      if (ready_low_cycles[i] >= measure_first && ready_low_cycles[i] <= measure_last) begin
+        stalls++;
+        if (stalls <= 8)
+          fail($sformatf("lsu_req_ready low in cycle %0d, %0d cycles into a stream of hits with a store waiting in the buffer",
+                         ready_low_cycles[i], ready_low_cycles[i] - measure_first));
+      end
+    percent = 100.0 * measure_count / (measure_last - measure_first + 1);
+    $display("FIGURE buffered_store_throughput_pct %0.1f", percent);
+    $display("buffered-store stream: %0d hits accepted in %0d cycles, lsu_req_ready low in %0d of them",
+             measure_count, measure_last - measure_first + 1, stalls);
+  endtask
+
   task automatic warm(bit [23:0] object, int first, int count, int word = 0);
     for (int line = first; line < first + count; line++)
       load(object, line_offset(line, word));
@@ -922,6 +984,7 @@ module l1d_tb;
     if (u_memory.fills != 256)
       fail($sformatf("%0d fills for 256 new lines", u_memory.fills));
     fills = u_memory.fills;
+    buffered_store_stream(OBJ_WIDE, 200);
     measure_throughput(OBJ_WIDE, 1024);
 
     // store then load of one word, 1 to 4 cycles apart, with idle cycles or
@@ -2166,6 +2229,119 @@ module l1d_tb;
     final_check();
   endtask
 
+  // One round of held requests that meet in the replay queue. The held load and
+  // store of OBJ_RELOC and two line fills of OBJ_COLD_A, which memory keeps back,
+  // take all four miss entries. The first fill then fails, and a store and a
+  // load of one word of the held object are accepted a few cycles after its
+  // last beat, around the cycle in which that fill's entry frees. If the
+  // store finds the entry still busy, it is queued, and the load must queue
+  // behind it and not take the freed entry. The release is written a few
+  // cycles later, so that both normally pass S3 while the object is held.
+  task automatic held_order_round(int store_delay, int load_delay, int release_delay, int round);
+    localparam bit [63:0] STORED = 64'h9c9c_9c9c_9c9c_9c9c;
+    bit [31:0] word;
+    bit [31:0] lines[2];
+    bit [31:0] fetches[2];
+    range_t    range;
+    longint    start;
+    int        cycles;
+    int        beats;
+    int        waited;
+    int        loaded;
+
+    word = line_offset(64 + round);
+    foreach (lines[k]) begin
+      lines[k] = line_offset(cold_line(2 * round + k));
+      fetches[k] = model.entry_of(OBJ_COLD_A).base + lines[k];
+    end
+
+    sweep(OBJ_RELOC, cycles);
+    load(OBJ_RELOC, 32'h300);
+    store(OBJ_RELOC, 32'h310);
+
+    range.low = fetches[0];
+    range.high = fetches[0] + 15;
+    model.read_errors.push_back(range);
+    foreach (fetches[k])
+      u_memory.held_reads[fetches[k]] = 1'b1;
+    foreach (lines[k])
+      load(OBJ_COLD_A, lines[k]);
+    waited = 0;
+    while (!(u_memory.read_arrived(fetches[0]) && u_memory.read_arrived(fetches[1])) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 500)
+      fail($sformatf("round %0d: the fills of lines %08h and %08h were not both requested", round, fetches[0],
+                     fetches[1]));
+    wait_cycles(10);
+
+    // The first fill fails, and the store, the load and the release follow at
+    // fixed distances from its last beat. The error may come on either beat.
+    answers.delete();
+    watched_line = line_key(OBJ_RELOC, word);
+    beats = u_memory.error_beats;
+    u_memory.let_read(fetches[0]);
+    wait (u_memory.error_beats != beats);
+    #(period_ns / 4.0);
+    while (u_memory.read_arrived(fetches[0])) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    start = cycle;
+    fork
+      begin
+        gap(store_delay - 1);
+        push(1'b1, OBJ_RELOC, word, STORED, 8'hff);
+        gap(load_delay - 1);
+        load(OBJ_RELOC, word);
+      end
+      begin
+        wait_cycles(release_delay);
+        release_object(OBJ_RELOC);
+      end
+    join
+    u_memory.let_read(fetches[1]);
+    drain();
+    watched_line = -1;
+    model.read_errors.delete();
+
+    if (answers.size() != 2) begin
+      fail($sformatf("round %0d: %0d answers to the store and load of word %08h, expected 2", round, answers.size(), word));
+    end else if (!answers[0].write || answers[1].write || answers[1].data != STORED) begin
+      loaded = answers[0].write ? 1 : 0;
+      fail($sformatf("round %0d, store accepted %0d and load %0d cycles after the failed fill's last beat, release written after %0d: %0s answered first, load data %016h, expected %016h",
+                     round, answers[1 - loaded].accepted - start, answers[loaded].accepted - start, release_delay,
+                     answers[0].write ? "store" : "load", answers[loaded].data, STORED));
+    end
+    csr_expect(REG_ERROR_STATUS, 32'h1, 32'hf);
+    csr_expect(REG_FILL_ERROR_ADDR, fetches[0]);
+    csr_write(REG_ERROR_STATUS, 32'h1);
+  endtask
+
+  task automatic run_held_order();
+    int round;
+
+    power_up();
+    u_memory.ar_ready_pct = 100;
+    u_memory.r_valid_pct = 100;
+
+    // the table entry of OBJ_COLD_A resident, so that its loads fetch lines only
+    load(OBJ_COLD_A, line_offset(cold_line(1000)));
+    load(OBJ_RELOC, 32'h300);
+    drain();
+
+    round = 0;
+    for (int release_delay = 4; release_delay <= 12; release_delay += 4)
+      for (int load_delay = 1; load_delay <= 3; load_delay++)
+        for (int store_delay = 1; store_delay <= 10; store_delay++) begin
+          held_order_round(store_delay, load_delay, release_delay, round);
+          round++;
+        end
+    $display("held_order: %0d rounds, store 1 to 10 cycles after the failed fill, load 1 to 3 after the store", round);
+    final_check();
+  endtask
+
   task automatic run_random();
     int cycles;
 
@@ -2220,6 +2396,7 @@ module l1d_tb;
     accepted_count = 0;
     measure_count = 0;
     ready_low_count = 0;
+    ready_watch = 1'b0;
     reloc_object = -1;
     watched_line = -1;
     layout = 0;
@@ -2260,6 +2437,7 @@ module l1d_tb;
       "reloc":    run_reloc();
       "random":   run_random();
       "table_wait": run_table_wait();
+      "held_order": run_held_order();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

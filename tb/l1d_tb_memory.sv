@@ -59,6 +59,9 @@ module l1d_tb_memory
   // fixed latency for reads of chosen addresses
   int read_delay[bit [31:0]];
 
+  // reads of chosen addresses kept back until let_read
+  bit held_reads[bit [31:0]];
+
   typedef struct {
     bit [3:0]  id;
     bit [31:0] address;
@@ -154,6 +157,20 @@ module l1d_tb_memory
 
   function automatic bit idle();
     return reads.size() == 0 && writes.size() == 0 && write_addresses.size() == 0 && write_beats.size() == 0;
+  endfunction
+
+  function automatic bit read_arrived(bit [31:0] address);
+    foreach (reads[i])
+      if (reads[i].address == address)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void let_read(bit [31:0] address);
+    held_reads.delete(address);
+    foreach (reads[i])
+      if (reads[i].address == address)
+        reads[i].ready_at = cycle;
   endfunction
 
   function automatic void clear_counts();
@@ -390,6 +407,8 @@ module l1d_tb_memory
         read.length = arlen > 8'd1 ? 8'd1 : arlen;
         read.beat = 0;
         read.ready_at = cycle + (read_delay.exists(araddr) ? read_delay[araddr] : pick(read_latency_min, read_latency_max));
+        if (held_reads.exists(araddr))
+          read.ready_at = 64'h7fff_ffff_ffff_ffff;
         reads.push_back(read);
       end
 
