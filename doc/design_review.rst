@@ -363,7 +363,11 @@ run records, and a run that has not been made yet covers nothing.
        r74). With ABC's delay mapping and the clock loads grouped by channel,
        r81's global routes left the byte clock gates and the byte enables
        ``entry_be`` as the worst endpoints at -0.25 to -0.27 ns after the
-       stage's two repairs (record r78). Open.
+       stage's two repairs (record r78). On the RTL of b645eca the queue
+       gates' enables led again, and r83's gate read -0.708 ns. The free slot
+       at the queue's tail now takes every port request in S3, so that its
+       clock gate no longer waits for the S3 decision: the same flow's gate
+       read -0.222 ns (r84, record r83). The byte clock gates stay open.
      - setup at the byte clock gates, each full run
    * - R37
      - The column holds about 32 TopMetal1 straps of both nets, not 16, so it

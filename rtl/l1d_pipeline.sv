@@ -532,9 +532,16 @@ module l1d_pipeline
 
     assign load = queue_push && queue_tail == 2'(slot);
 
+    // The free slot at the tail takes every port request in S3, pushed or
+    // not, so that its clock gate waits for no part of the S3 decision.
+    logic capture;
+
+    assign capture = s3_valid && s3_op.source == SOURCE_PORT && queue_count != 3'(REPLAY_ENTRIES)
+                   && queue_tail == 2'(slot);
+
     l1d_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (capture),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );

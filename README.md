@@ -12,9 +12,9 @@ an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block wi
 
 ![Final layout of run r69 (flow of commit a468cc9): the 14 SRAM macros on either side of the macro-free column, standard cells and fill between](runs/r69_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit a4007da, with four
-later changes (see RTL freeze); every layout run below was made before the last
-two. The latest complete run, r69, took
+The design is **not signed off**. The RTL is frozen at commit a4007da, with five
+later changes (see RTL freeze); every complete layout run below was made before
+the last three. The latest complete run, r69, took
 run r66's routed database (flow of commit a468cc9, record r64) through the ECO
 stage, the finishing stage and GDS into the complete sign-off run, every mode at
 the slow, typical and fast corners (record r69). It ended SIGNOFF FAIL.
@@ -111,12 +111,12 @@ means the figure has not been measured.
 | logic cells (buffers, ties and macros aside) | about 31,000; ceiling 62,000 | 27,432 (37,801 with buffers and ties) by sign-off's size check on the synthesis with ABC's delay script; 35,372 (45,128) with its area script | synthesis of r78 (record r78); r13, frozen RTL a4007da |
 | macro area | at least 1,215,000 um2 | 1,215,205 um2 | r23, 52e888a |
 | core outline, starting utilization | 53% | 2,242.56 x 1,549.80 um, 52.98% (die 2,262.72 x 1,572.48 um) | r23, 52e888a (fixed at RTL freeze) |
-| hit throughput | 100% | 100% | `make bench`, RTL of c290702 |
+| hit throughput | 100% | 100%, and 100% for streams of loads with stores waiting in the buffer (`buffered_store_throughput_pct`) | sign-off's bench check on 6cff1eb (RTL of b645eca) |
 | load hit latency | at most 4 cycles | 4 | same |
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
-| RTL coverage, lines and branches | 90% each | 98.8% / 96.3% (landing checks); sign-off coverage passes | landing checks a4007da; r23, 52e888a |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
+| RTL coverage, lines and branches | 90% each | 98.8% / 96.4% | sign-off's coverage check on 6cff1eb |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced; the same on 6cff1eb); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea and 6cff1eb; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
 | clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | phys-clock stops on the partly extracted net (sign-off's clocks check passes); a separate timing session on r69's slow SPEF, without derates: clk at the registers 2.22 to 2.80 ns and at the macros 2.08 to 2.69 ns, spread 0.72 ns; r23: slow corner clk 3.129 to 4.602 ns, skew 1.473 ns | r69, a468cc9; r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
 | hold buffers | under 10% of cell area | 516 cells, 8,421 um2, 0.82% | r69, a468cc9 |
@@ -129,8 +129,8 @@ means the figure has not been measured.
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 and 628 flops; 0 unknown control outputs; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch) | r69, a468cc9 |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
-something. The bench figures come from `make bench` on the RTL of c290702, the
-coverage percentages from the landing checks of a4007da, and the rest from the
+something. The bench and coverage figures come from sign-off's function checks
+on commit 6cff1eb (the RTL of b645eca with its tests), and the rest from the
 runs named in each row (r69 for the routed, final design; r23 where r69 gave
 no figure).
 
@@ -214,14 +214,17 @@ replay on the bench, where all 11 runs pass (`tb/README.rst`, Mutants).
 
 The RTL is frozen at commit a4007da, and the specification says so in its section
 RTL freeze. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Four have been made. Two are in the TAP for design
+test, named in its commit. Five have been made. Two are in the TAP for design
 review R22: Test-Logic-Reset clears the BIST start request (commit e9cc838), and
 the controller keeps the standard's state encoding (commit c290702), since the
 one-hot state that synthesis chose never left an all-zero power-up state by TMS
 (`formal-tap-recoded` failed). Two came from tests at the ports: S3 compares the
 replay queue ahead of the held test, so that a request to a held object no longer
 overtakes an older queued request to its line, and the store buffer no longer
-forces a drain for a word's age, which refused slots in streams of hits.
+forces a drain for a word's age, which refused slots in streams of hits. The
+fifth, for design review R36, lets the free slot at the replay queue's tail
+take every port request in S3, so that its clock gate does not wait for the S3
+decision.
 
 ## Layout of the repository
 
