@@ -276,4 +276,15 @@ r82    c290702, --        detailed route   -0.305    488     0         0        
                                                                                    extracted, slow corner: setup -0.528
                                                                                    (179 endpoints), 78 slew and 15
                                                                                    capacitance misses; record r78
+r83    b645eca, 49b40fa   global route     -1.126    418     0         0           the mended RTL from synthesis (3 threads,
+                                                                                   1 h 11 min): tree's repair -1.126, -0.708
+                                                                                   after the stage's second repair (TNS
+                                                                                   -34.20, hold +0.050); gate stopped it;
+                                                                                   trial route by hand: 0 violations and
+                                                                                   antenna nets, 5.29 m; record r83
+r84    a7fedea, 49b40fa   global route     -0.364    441     0         --          trial: r83 with the queue's tail slot
+                                                                                   capturing every request (3 threads):
+                                                                                   tree's repair -0.364, -0.222 at the gate
+                                                                                   (TNS -4.30, hold +0.050), only byte clock
+                                                                                   gates failing; gate stopped it; record r83
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

@@ -85,6 +85,14 @@ r66's routed database read -1.754 ns on the same extraction. The ECO stage,
 the finishing stage and sign-off have not run on it, so the sign-off figures
 above are still r69's.
 
+On the mended RTL of b645eca, run r83 on the same flow missed the gate by
+0.508 ns (-0.708 ns after both repairs), with the replay queue's clock-gate
+enables worst again (design review R36). Since a7fedea the free slot at the
+queue's tail captures every port request in S3, so that its clock gate no
+longer waits for the S3 decision, and trial r84 on that RTL read -0.222 ns
+at the gate (TNS -4.30 ns, hold +0.050 ns), every failing endpoint a store
+buffer byte clock gate (record r83).
+
 How the floorplan got here: r23 (commit 52e888a) routed on a global route
 that overflowed by 1,799 and ended with 2,075 router violations, 54 LVS shorts,
 setup -4.63 ns and a clock tree 0.7 ns later on routed wires than planned
@@ -111,26 +119,26 @@ means the figure has not been measured.
 | logic cells (buffers, ties and macros aside) | about 31,000; ceiling 62,000 | 27,432 (37,801 with buffers and ties) by sign-off's size check on the synthesis with ABC's delay script; 35,372 (45,128) with its area script | synthesis of r78 (record r78); r13, frozen RTL a4007da |
 | macro area | at least 1,215,000 um2 | 1,215,205 um2 | r23, 52e888a |
 | core outline, starting utilization | 53% | 2,242.56 x 1,549.80 um, 52.98% (die 2,262.72 x 1,572.48 um) | r23, 52e888a (fixed at RTL freeze) |
-| hit throughput | 100% | 100%, and 100% for streams of loads with stores waiting in the buffer (`buffered_store_throughput_pct`) | sign-off's bench check on 6cff1eb (RTL of b645eca) |
+| hit throughput | 100% | 100%, and 100% for streams of loads with stores waiting in the buffer (`buffered_store_throughput_pct`) | sign-off's bench check on a7fedea |
 | load hit latency | at most 4 cycles | 4 | same |
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
-| RTL coverage, lines and branches | 90% each | 98.8% / 96.4% | sign-off's coverage check on 6cff1eb |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced; the same on 6cff1eb); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea and 6cff1eb; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
+| RTL coverage, lines and branches | 90% each | 98.8% / 96.4% | sign-off's coverage check on a7fedea |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced; the same on 6cff1eb and a7fedea); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea, 6cff1eb and a7fedea; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
 | clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | phys-clock stops on the partly extracted net (sign-off's clocks check passes); a separate timing session on r69's slow SPEF, without derates: clk at the registers 2.22 to 2.80 ns and at the macros 2.08 to 2.69 ns, spread 0.72 ns; r23: slow corner clk 3.129 to 4.602 ns, skew 1.473 ns | r69, a468cc9; r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
 | hold buffers | under 10% of cell area | 516 cells, 8,421 um2, 0.82% | r69, a468cc9 |
 | static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
 | TopMetal2 in the block | none | none | r69, a468cc9 |
-| global-route overflow | none | 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 7 rounds (6.13 m) with ABC's delay mapping; 0 after 78 of 100 rounds (6.95 m) with its area mapping | r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
-| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), r74 was stopped before the gate's own reading; with ABC's delay mapping and the clock loads by channel: setup -0.275 ns (TNS -17.81 ns), hold +0.051 ns after the second repair, so the gate is missed by 0.075 ns | r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
+| global-route overflow | none | 0 after 7 and 8 rounds (6.27 and 6.28 m) on the RTL of b645eca and a7fedea (r83, trial r84); 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 7 rounds (6.13 m) with ABC's delay mapping; 0 after 78 of 100 rounds (6.95 m) with its area mapping | r83 and r84 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
+| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the RTL of a7fedea: setup -0.222 ns (TNS -4.30 ns), hold +0.050 ns, gate missed by 0.022 ns (trial r84); on that of b645eca: -0.708 ns (r83); on older RTL: on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), r74 was stopped before the gate's own reading; with ABC's delay mapping and the clock loads by channel: setup -0.275 ns (TNS -17.81 ns), hold +0.051 ns after the second repair, so the gate is missed by 0.075 ns | r84 and r83 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
 | detailed-route violations | none | 0 after the detailed route and its three antenna repairs (r66); 0 after the ECO's route of 588 changed nets and its two antenna repairs, and sign-off's routing, antenna and LVS checks pass (r69); r23: 2,075 (2,149 sign-off markers, 456 shorts) | r66, 73027ef; r69, a468cc9; r23, 52e888a |
 | sign-off, every mode and corner | SIGNOFF PASS | FAIL: parasitics (one net partly extracted) and record fail outside the pending list; slack (setup -1.375 ns, slow) and electrical (248 slew, 55 capacitance misses, slow) open; routing, antenna, DRC, LVS, crossings, clocks, IR and the function checks pass; r23: SIGNOFF FAIL with 20 checks passing | r69, a468cc9; r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 and 628 flops; 0 unknown control outputs; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch) | r69, a468cc9 |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
 something. The bench and coverage figures come from sign-off's function checks
-on commit 6cff1eb (the RTL of b645eca with its tests), and the rest from the
+on commit a7fedea, and the rest from the
 runs named in each row (r69 for the routed, final design; r23 where r69 gave
 no figure).
 
