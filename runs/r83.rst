@@ -112,3 +112,92 @@ ORFS ``do-5_2_route``, 10 threads): 0 violations after 20 minutes of
 detailed routing, and 0 antenna nets after three antenna repairs (135, 15 and
 3 nets; 298, 35 and 8 diodes), 5.29 m of wire, 38 min 47 s in all. Its
 timing after routing was not read, since a7fedea replaces its RTL.
+
+Trial r85: r84 routed, ECO and finish by hand
+---------------------------------------------
+
+r84's gate database was taken past the gate by hand in a work folder of its
+own, with the stages' own commands: ORFS ``do-5_2_route``, ``do-5_3_fillcell``
+(12 threads), then the ECO stage's script ``flow/scripts/eco.tcl`` through
+ORFS ``run`` with a key file of its own (12 threads), then ``do-finish
+do-gds`` (8 threads). None of it went through ``make``, so no stage stamp
+stands for it.
+
+==========================================  ===================  ===================
+figure                                      r82 (r81, RTL of     r85 (r84, RTL of
+                                            c290702)             a7fedea)
+==========================================  ===================  ===================
+gate reading it was routed from             -0.275 ns            -0.222 ns
+detailed route with antenna repairs         1 h 27 min, 14 thr.  48 min, 12 threads
+antenna repairs (nets)                      3 rounds             145, 28, 5; 3 nets
+                                                                 left
+violations, wire                            0, 5.15 m            0, 5.29 m
+slow extraction (x1.12): setup              -0.528 ns (179,      -0.286 ns (59, TNS
+                                            TNS -51.25 ns)       -7.03 ns)
+hold                                        +0.040 ns at slow,   -0.039 ns (7), both
+                                            fast not extracted   corners
+slew, capacitance, fanout misses            78, 15, --           93, 13, 35
+==========================================  ===================  ===================
+
+The routed design read only 0.064 ns worse than its gate, where r82 had lost
+0.25 ns. The ECO stage (20 min) repaired design rules with 68 buffers and
+setup and hold with footprint-matched sizing, 112 new and 31 resized cells,
+routed 238 nets again with 47,834 wires kept (250 laid again), 0 violations
+and 0 antenna nets. Its own reading afterwards::
+
+    [INFO FLW-0961] before  setup WNS -0.286 TNS -7.03 (59 endpoints), hold WNS -0.039 TNS -0.13 (7 endpoints), slew 93, cap 13, fanout 35
+    [INFO FLW-0961] after   setup WNS -0.315 TNS -9.46 (74 endpoints), hold WNS -0.026 TNS -0.04 (3 endpoints), slew 90, cap 13, fanout 3
+
+Setup repair stopped at -0.283 ns on the byte clock gates, and the stage's
+route left setup 0.03 ns worse than its estimate.
+
+The worst path on the extraction, before the ECO, launches from
+``tag_q[51]``, whose gated tag capture branch reaches it at 2.631 ns, and
+ends at the enable of ``u_store_buffer.g_entry[7].g_byte[6].u_byte_gate``,
+whose clock pin the tree reaches at 1.570 ns, above the gate's own branch.
+The clock thus takes 1.06 ns from a path of 6.41 ns of logic and wire in a
+7.5 ns cycle. Design review R36 stays open on this path.
+
+r85's final database (``make layout-picture``'s script on
+``5_3_fillcell.odb``, before the ECO):
+
+.. image:: r85_routed.png
+
+Sign-off on r85 (part)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` on r85's final database (``-D flow_work`` to its work folder,
+``--only size,structure,crossings,placement,macros,grid,routing,antenna,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions``), every mode
+at the slow, typical and fast corners. Not run: the DRC decks, LVS (started
+apart, see below), equivalence, the RTL comparison, gate simulation, power,
+IR, the function checks (those passed on a7fedea apart) and the record.
+
+=============  =======================================================================
+check          result on r85
+=============  =======================================================================
+size           pass, 27,857 of the 62,000 cells planned
+structure      pass: 0 unlisted constant outputs with the bit-wise allowance
+crossings,     pass
+placement,
+macros, grid,
+routing,
+antenna,
+clocks, sdc,
+constrained,
+exceptions
+parasitics     every net annotated; fails only because the pending row
+               ``levin_l1d:parasitics`` (r69's partly extracted net) no longer
+               fails
+slack          setup -0.315 ns at the slow corner in func, bist and tap
+               (``tag_q[51]`` to the clock gate of ``g_entry[7].g_byte[6]``), 74 of
+               18,359 endpoints, TNS -9.46 ns; hold -0.013, -0.009 and -0.026 ns at
+               the slow, typical and fast corners on one or two endpoints
+               (``u_data_bank.g_half[0].data[21]`` to ``u_data_w1_lo`` A_DIN[21])
+electrical     slow corner: 90 pins over their slew limit (worst
+               ``u_tag_w2`` A_BIST_EN 1.298 ns against 1 ns) and 13 over their
+               capacitance (worst ``fill_line[44]`` 331.9 fF against 300 fF);
+               typical 9 and fast 7 slew misses at the data macros' A_ADDR; the
+               item ``port_buffers`` fails on 18 ports, the ``scan_out`` bits among
+               them, that meet logic with no buffer between
+=============  =======================================================================

@@ -287,4 +287,10 @@ r84    a7fedea, 49b40fa   global route     -0.364    441     0         --       
                                                                                    tree's repair -0.364, -0.222 at the gate
                                                                                    (TNS -4.30, hold +0.050), only byte clock
                                                                                    gates failing; gate stopped it; record r83
+r85    a7fedea, 49b40fa   final            -0.364    441     0         0           trial: r84's database routed (12 threads,
+                                                                                   48 min), ECO stage's script (20 min) and
+                                                                                   finish by hand past the gate; sign-off in
+                                                                                   part: setup -0.315 at slow (74
+                                                                                   endpoints), hold -0.026, 90 slew and 13
+                                                                                   capacitance misses; record r83
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================
