@@ -175,7 +175,11 @@ for the clock tree, 27 for the global route with its repair, 2 hours 57 minutes
 for the detailed route with its antenna repairs, 3 hours 23 minutes for the ECO
 stage (3 hours 12 of them in its route) and 8 minutes for the finishing
 stages (r66 to the detailed route, r69 from the ECO on); r69's sign-off run
-took 2 hours 36 minutes more, most of it in two DRC decks. Since a run does
+took 2 hours 36 minutes more, most of it in two DRC decks. On the present floorplan and
+flow the stages are shorter: run r83 took 1 hour 11 minutes from synthesis to
+the gate on 3 threads, and trial r85's detailed route with its antenna repairs
+48 minutes on 12 threads, its ECO stage 20 minutes and its finishing stages
+about 3 minutes. Since a run does
 not fit in one working session, every stage keeps its result, and the ECO
 stage also writes a database after its repair, its route and each antenna
 round, from which a second `make eco` on the same inputs goes on (record
