@@ -169,9 +169,11 @@ Sign-off on r85 (part)
 ``signoff run`` on r85's final database (``-D flow_work`` to its work folder,
 ``--only size,structure,crossings,placement,macros,grid,routing,antenna,
 parasitics,slack,clocks,electrical,sdc,constrained,exceptions``), every mode
-at the slow, typical and fast corners. Not run: the DRC decks, LVS (started
-apart, see below), equivalence, the RTL comparison, gate simulation, power,
-IR, the function checks (those passed on a7fedea apart) and the record.
+at the slow, typical and fast corners. Not run in it: the DRC decks, LVS,
+equivalence, the RTL comparison, gate simulation, power, IR, the function
+checks (those passed on a7fedea apart) and the record. A second run (``--only lvs,gatesim,power,ir``) passed all four: LVS 11 of 11
+items, gate simulation 24 of 24 on the synthesized and the final netlist,
+power 6 of 6 and IR 2 of 2.
 
 =============  =======================================================================
 check          result on r85
