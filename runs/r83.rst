@@ -171,9 +171,12 @@ Sign-off on r85 (part)
 parasitics,slack,clocks,electrical,sdc,constrained,exceptions``), every mode
 at the slow, typical and fast corners. Not run in it: the DRC decks, LVS,
 equivalence, the RTL comparison, gate simulation, power, IR, the function
-checks (those passed on a7fedea apart) and the record. A second run (``--only lvs,gatesim,power,ir``) passed all four: LVS 11 of 11
+checks (those passed on a7fedea apart) and the record. The DRC decks and the
+record have not run on r85 at all. A second run (``--only lvs,gatesim,power,ir``) passed all four: LVS 11 of 11
 items, gate simulation 24 of 24 on the synthesized and the final netlist,
-power 6 of 6 and IR 2 of 2.
+power 6 of 6 and IR 2 of 2. A third (``--only equiv,rtl``) passed both:
+equivalence with the synthesized netlist 6 of 6 items, and the comparison
+with the RTL 7 of 7.
 
 =============  =======================================================================
 check          result on r85

@@ -142,7 +142,7 @@ means the figure has not been measured.
 | global-route overflow | none | 0 after 7 and 8 rounds (6.27 and 6.28 m) on the RTL of b645eca and a7fedea (r83, trial r84); 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 7 rounds (6.13 m) with ABC's delay mapping; 0 after 78 of 100 rounds (6.95 m) with its area mapping | r83 and r84 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
 | setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the RTL of a7fedea: setup -0.222 ns (TNS -4.30 ns), hold +0.050 ns, gate missed by 0.022 ns (trial r84); on that of b645eca: -0.708 ns (r83); on older RTL: on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), r74 was stopped before the gate's own reading; with ABC's delay mapping and the clock loads by channel: setup -0.275 ns (TNS -17.81 ns), hold +0.051 ns after the second repair, so the gate is missed by 0.075 ns | r84 and r83 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
 | detailed-route violations | none | 0 after r85's detailed route and after its ECO route (238 nets), 0 antenna nets (trial r85, a7fedea's RTL); 0 after the detailed route and its three antenna repairs (r66); 0 after the ECO's route of 588 changed nets and its two antenna repairs, and sign-off's routing, antenna and LVS checks pass (r69); r23: 2,075 (2,149 sign-off markers, 456 shorts) | r85; r66, 73027ef; r69, a468cc9; r23, 52e888a |
-| sign-off, every mode and corner | SIGNOFF PASS | trial r85 (RTL of a7fedea, past the flow's gate by hand), in part: setup -0.315 ns at the slow corner (74 endpoints), hold -0.026 ns (2 endpoints), 90 slew and 13 capacitance misses, every net annotated; size, structure, crossings, placement, macros, grid, routing, antenna, clocks, the constraint checks, LVS, gate simulation, power and IR pass; DRC, equivalence, the RTL comparison and the record not run (record r83). Complete run: FAIL: parasitics (one net partly extracted) and record fail outside the pending list; slack (setup -1.375 ns, slow) and electrical (248 slew, 55 capacitance misses, slow) open; routing, antenna, DRC, LVS, crossings, clocks, IR and the function checks pass; r23: SIGNOFF FAIL with 20 checks passing | r85, a7fedea's RTL on the flow of 49b40fa; r69, a468cc9; r23, 52e888a |
+| sign-off, every mode and corner | SIGNOFF PASS | trial r85 (RTL of a7fedea, past the flow's gate by hand), in part: setup -0.315 ns at the slow corner (74 endpoints), hold -0.026 ns (2 endpoints), 90 slew and 13 capacitance misses, every net annotated; size, structure, crossings, placement, macros, grid, routing, antenna, clocks, the constraint checks, LVS, equivalence, the RTL comparison, gate simulation, power and IR pass; DRC and the record not run (record r83). Complete run: FAIL: parasitics (one net partly extracted) and record fail outside the pending list; slack (setup -1.375 ns, slow) and electrical (248 slew, 55 capacitance misses, slow) open; routing, antenna, DRC, LVS, crossings, clocks, IR and the function checks pass; r23: SIGNOFF FAIL with 20 checks passing | r85, a7fedea's RTL on the flow of 49b40fa; r69, a468cc9; r23, 52e888a |
 | scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 and 628 flops; 0 unknown control outputs; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch) | r69, a468cc9 |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
