@@ -38,15 +38,17 @@ The gate's lines::
     [ERROR FLW-0976] Timing on the global routes misses by more than 0.20 ns; no detailed route.
 
 The RTL change is small (one priority swap, one counter and its term
-removed), so the difference lies in how synthesis and placement fell, not in
-the logic's depth. The design has no margin against such a change.
+removed). The difference was not traced path by path; it seems to lie in how
+synthesis and placement fell rather than in deeper logic, which would mean
+the design has no margin against such a change.
 
 Failing endpoints at the gate
 -----------------------------
 
 Classes of the failing setup endpoints of the gate's database
 (``5_1_grt-timing.odb``), timed on the placement estimate with the tree's
-clocks (worse than the global routes' -0.708 ns, but in the same order):
+clocks (worse than the global routes' -0.708 ns; the classes' order on the
+global routes was not read):
 
 =============================================  ======  ========
 class                                          count   worst
@@ -206,3 +208,11 @@ electrical     slow corner: 90 pins over their slew limit (worst
                item ``port_buffers`` fails on 18 ports, the ``scan_out`` bits among
                them, that meet logic with no buffer between
 =============  =======================================================================
+
+The project's own checks on r85's final database (``make phys-clock
+phys-slew phys-ir`` with ``PHYS_RESULTS`` set to its results): ``phys-slew``
+and ``phys-ir`` pass (1.013% drop on VDD at 1.25 times the workload, 0.44% at
+scan shift); ``phys-clock`` fails at the slow corner in every mode on a clk
+skew of 0.710 ns against 0.6 ns (``u_data_w3_hi`` A_BIST_CLK at 1.949 ns,
+``u_miss.s4_table_known`` at 2.659 ns), insertion delay within 3.0 ns; the
+typical corner reads 0.474 ns. ``handoff`` was not run.

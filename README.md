@@ -98,9 +98,11 @@ its extraction at the slow corner setup -0.286 ns before the ECO and -0.315
 ns after it (74 endpoints, TNS -9.46 ns), hold -0.026 ns, 90 slew and 13
 capacitance misses. The worst path ends at a byte clock gate whose clock pin
 the tree reaches 1.06 ns before the launching tag capture register (design
-review R36). Sign-off ran on r85 in part (record r83); `signoff/pending`
-still gives r69's figures, since no complete sign-off has run on the present
-RTL, and the flow's own `make signoff` stops at the gate.
+review R36). Sign-off ran on r85 in every check but DRC and the record
+(record r83), and `signoff/pending` now gives r85's figures. On r85 the own
+checks `phys-slew` and `phys-ir` pass, `phys-clock` fails on a clk skew of
+0.710 ns at the slow corner, and `handoff` has not run. The flow's own `make
+signoff` stops at the gate.
 
 How the floorplan got here: r23 (commit 52e888a) routed on a global route
 that overflowed by 1,799 and ended with 2,075 router violations, 54 LVS shorts,
@@ -134,10 +136,10 @@ means the figure has not been measured.
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
 | RTL coverage, lines and branches | 90% each | 98.8% / 96.4% | sign-off's coverage check on a7fedea |
 | mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced; the same on 6cff1eb and a7fedea); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea, 6cff1eb and a7fedea; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
-| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | phys-clock stops on the partly extracted net (sign-off's clocks check passes); a separate timing session on r69's slow SPEF, without derates: clk at the registers 2.22 to 2.80 ns and at the macros 2.08 to 2.69 ns, spread 0.72 ns; r23: slow corner clk 3.129 to 4.602 ns, skew 1.473 ns | r69, a468cc9; r23, 52e888a |
+| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | clk 1.949 to 2.659 ns at the slow corner, skew 0.710 ns, fails (typical 0.474 ns); on r69 phys-clock stopped on the partly extracted net (sign-off's clocks check passes); a separate timing session on r69's slow SPEF, without derates: clk at the registers 2.22 to 2.80 ns and at the macros 2.08 to 2.69 ns, spread 0.72 ns; r23: slow corner clk 3.129 to 4.602 ns, skew 1.473 ns | trial r85 (RTL of a7fedea); r69, a468cc9; r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
 | hold buffers | under 10% of cell area | 516 cells, 8,421 um2, 0.82% | r69, a468cc9 |
-| static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | r23, 52e888a |
+| static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 1.013% (VDD) at 1.25 times the workload, 0.44% at scan shift (trial r85); earlier: sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | trial r85 (RTL of a7fedea); r23, 52e888a |
 | TopMetal2 in the block | none | none | r69, a468cc9 |
 | global-route overflow | none | 0 after 7 and 8 rounds (6.27 and 6.28 m) on the RTL of b645eca and a7fedea (r83, trial r84); 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 7 rounds (6.13 m) with ABC's delay mapping; 0 after 78 of 100 rounds (6.95 m) with its area mapping | r83 and r84 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
 | setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the RTL of a7fedea: setup -0.222 ns (TNS -4.30 ns), hold +0.050 ns, gate missed by 0.022 ns (trial r84); on that of b645eca: -0.708 ns (r83); on older RTL: on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), r74 was stopped before the gate's own reading; with ABC's delay mapping and the clock loads by channel: setup -0.275 ns (TNS -17.81 ns), hold +0.051 ns after the second repair, so the gate is missed by 0.075 ns | r84 and r83 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
