@@ -13,9 +13,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Threads
 # Global placement, the tree and the global route repeat their result only at
 # the thread count they ran at, so they keep the count that the floorplan was
-# judged at. The detailed router repeats at any fixed count.
+# judged at. The detailed router repeats at any fixed count; it takes 12 of
+# the machine's 15 cores (about 48 minutes on r85's database), and the count
+# is part of the route stage's stamp.
 FLOW_PLACE_THREADS ?= 3
-FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 12
 
 # Sources
 # FLOW_COMMIT builds the RTL of one commit, exported beside the working tree,
@@ -40,7 +42,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/scripts/,plan.tcl outline.tcl scan_replace.t
 PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,capture_fix.tcl global_place_done.tcl clock_gate_split.tcl split_by_place.tcl scan_stitch.tcl reset_tree.tcl \
   connect_supplies.tcl)
 CTS_INPUTS = flow/config_cts.mk $(addprefix flow/scripts/,clock_tree_done.tcl clock_fanout.tcl clock_balance.tcl \
-  clock_taps.tcl split_by_place.tcl)
+  clock_taps.tcl clock_gate_skew.tcl split_by_place.tcl)
 ROUTE_INPUTS = flow/config_route.mk flow/scripts/global_route_layers.tcl flow/scripts/global_route_done.tcl
 ECO_INPUTS = flow/scripts/eco.tcl flow/config_eco.mk
 FINISH_INPUTS = flow/config_route.mk

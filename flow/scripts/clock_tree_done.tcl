@@ -64,9 +64,14 @@ detailed_placement
 # Legalizing the new cells moves them by up to a few tens of microns, which
 # can make the latest register 0.06 ns later, so a second pass works on the
 # legal places.
+# Clock gates with little enable slack are clocked later between the two
+# passes (clock_gate_skew.tcl), with the first pass's procedures.
 foreach pass {1 2} {
   source [file join $scripts clock_balance.tcl]
   source [file join $scripts clock_taps.tcl]
+  if {$pass == 1} {
+    source [file join $scripts clock_gate_skew.tcl]
+  }
   detailed_placement
 }
 global_connect
