@@ -25,3 +25,12 @@ export ECO_CAPACITANCE = slow:1.12 fast:0.88
 # route, so their setup is repaired to a margin. On r66's routed database the
 # repair to 0 ns on the extraction read -0.751 ns after the route (r69).
 export ECO_SETUP_MARGIN = 0.1
+# Slew and capacitance are repaired with these margins (percent of the limit),
+# since a changed net is timed on its placement estimate until it is routed
+# again. On r85's routed database the repair without margin left 90 slew and
+# 13 capacitance misses after the stage's route (record r83).
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+# Hold is repaired to this margin for the same reason; on r85's routed
+# database the flow's 0.05 ns left -0.026 ns at the fast corner.
+export ECO_HOLD_MARGIN = 0.08

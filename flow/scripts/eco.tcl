@@ -281,6 +281,92 @@ if {$resume_step eq ""} {
 
   # Repair
   log_cmd global_route -start_incremental
+  # Port buffers
+  # Sign-off wants a buffer at every port that switches. The scan chains'
+  # outputs leave through the gates that hold them low outside shift, their
+  # inputs reach the first register's scan input, and clk_scan reaches both
+  # clock muxes, each with no buffer between (r85: 18 ports). Each such port
+  # gets a buffer of its own inside the core edge beside it. It comes after
+  # the incremental global route has started, so that the router takes the
+  # new nets as changed, and the legalizer below places the buffers as new
+  # cells. clk and clk_ctl keep their direct wire to their muxes
+  # (clock_tree_done.tcl).
+  set port_buffered 0
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set edge_margin [expr {10 * $units}]
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {$port in {clk clk_ctl}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set kind [$master getName]
+      if {[string match *_tiehi* $kind] || [string match *_tielo* $kind]} {
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|dlygate)} $kind]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_margin), [$core xMax] - $edge_margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_margin), [$core yMax] - $edge_margin)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_buffer_$port_buffered]
+    set inner [odb::dbNet_create $block port_buffer_net_$port_buffered]
+    $inner setSigType [$net getSigType]
+    # A clock port's net is held (see Clock nets held) and is released for
+    # the change; both nets are held again after it.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    if {[$bterm getIoType] eq "INPUT"} {
+      # The port keeps its net and drives the buffer; the loads move behind it.
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      # The port keeps its net, driven by the buffer; the logic drives the buffer.
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$held} {
+      $net setDoNotTouch 1
+      $inner setDoNotTouch 1
+      lappend held_nets $inner
+    }
+    incr port_buffered
+  }
+  global_connect
+  utl::info FLW 993 "$port_buffered ports given a buffer."
+
+  # Slew and capacitance are repaired to a margin, since the nets that the
+  # repair changes are timed on placement estimates until they are routed
+  # again: on r85 the repair left 58 of 93 slew misses and the route brought
+  # the count back to 90 (ECO_SLEW_MARGIN, ECO_CAP_MARGIN).
+  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+  set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+  set ::env(MATCH_CELL_FOOTPRINT) 0
   repair_design_helper
   # No buffer is removed. Removing one makes the incremental router merge two
   # routes that it took from the guides, and it stops there (GRT-0703).
@@ -288,7 +374,15 @@ if {$resume_step eq ""} {
   # they are routed again, so setup is repaired to ECO_SETUP_MARGIN instead of
   # the flow's SETUP_SLACK_MARGIN.
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  # Cells may change footprint here, since the legalizer below places every
+  # new and resized cell; with the kit's MATCH_CELL_FOOTPRINT the repair on r85
+  # could only swap like for like and left -0.315 ns.
+  set ::env(MATCH_CELL_FOOTPRINT) 0
   repair_timing_helper -setup -skip_buffer_removal
+  # Hold likewise, to ECO_HOLD_MARGIN: on r85 the repair to the flow's
+  # 0.05 ns left -0.026 ns at the fast corner after the route, on a data
+  # macro's input whose net the repair had changed.
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   repair_timing_helper -hold
   foreach net $held_nets {
     $net setDoNotTouch 0
