@@ -293,4 +293,15 @@ r85    a7fedea, 49b40fa   final            -0.364    441     0         0        
                                                                                    part: setup -0.315 at slow (74
                                                                                    endpoints), hold -0.026, 90 slew and 13
                                                                                    capacitance misses; record r83
+r86    a7fedea, b2a2c45   ECO              -0.364    441     0         0           trial: the new ECO stage on r85's routed
+                                                                                   database (6 threads, 61 min): 20 ports
+                                                                                   buffered; setup -0.286 to -0.328, hold
+                                                                                   -0.039 to 0.000, slew misses 93 to 72;
+                                                                                   record r87
+r87    a7fedea, b91c339   final            -0.326    491     0         0           r84's placement, clock gates padded (70);
+       and b2a2c45                                                                 gate -0.176 (TNS -2.20, hold +0.050);
+                                                                                   route 43 min on 12 threads, 0
+                                                                                   violations, 5.30 m; ECO stage: setup
+                                                                                   -0.229 to -0.324, hold 0.000, slew 97 to
+                                                                                   84, cap 9 to 3; record r87
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================
