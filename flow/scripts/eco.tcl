@@ -368,6 +368,52 @@ if {$resume_step eq ""} {
   set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
   set ::env(MATCH_CELL_FOOTPRINT) 0
   repair_design_helper
+  # Drivers of the extracted slew and capacitance misses
+  # A net that runs round a macro row has several times the wire of its
+  # pins' spread, which the repair's placement estimate does not see: on
+  # trial r86 the repair above left 72 slew misses, the worst a buf_2 with
+  # 0.29 pF of extracted wire to three macros' A_BIST_EN (1.30 ns against
+  # 1 ns). Each such net's driver is made a buf_16 where it is a smaller
+  # buffer, and is given a buf_16 beside it where it is any other cell, on
+  # the extracted load. Clock nets are left to the tree.
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set electrical_lines [utl::redirectStringEnd]
+  set strengthened 0
+  set driven 0
+  set seen {}
+  foreach line [split $electrical_lines "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
+        || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
+      replace_cell [$inst getName] sg13g2_buf_16
+      incr strengthened
+    } elseif {![[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
+      incr driven
+    }
+  }
+  utl::info FLW 994 "Extracted slew and capacitance misses: $strengthened buffers made buf_16, $driven drivers given a buf_16."
   # No buffer is removed. Removing one makes the incremental router merge two
   # routes that it took from the guides, and it stops there (GRT-0703).
   # The nets that the repair changes are timed on placement estimates until
