@@ -367,7 +367,14 @@ run records, and a run that has not been made yet covers nothing.
        gates' enables led again, and r83's gate read -0.708 ns. The free slot
        at the queue's tail now takes every port request in S3, so that its
        clock gate no longer waits for the S3 decision: the same flow's gate
-       read -0.222 ns (r84, record r83). The byte clock gates stay open.
+       read -0.222 ns (r84, record r83). From commit b91c339 the tree's
+       stage pads the clock pin of each gate with less than 0.3 ns of enable
+       slack, within the registers' window and the hold slack of their data
+       inputs (about 0.15 ns on the byte registers): 70 gates by 0.1 ns, and
+       the gate read -0.176 ns, so r87 went on to the final database. After
+       its ECO stage the byte clock gates are again the worst endpoints,
+       -0.324 ns on the stage's extraction (record r87). The byte clock
+       gates stay open.
      - setup at the byte clock gates, each full run
    * - R37
      - The column holds about 32 TopMetal1 straps of both nets, not 16, so it

@@ -97,3 +97,65 @@ the net as it was.
 r87's final database (``make layout-picture PICTURE_DB=6_final.odb``):
 
 .. image:: r87_final.png
+
+Sign-off on r87
+---------------
+
+The complete ``signoff run`` (``-j 10 --record``) on r87's final database,
+every mode at the slow, typical and fast corners, ended SIGNOFF OPEN: 27
+checks pass, slack and electrical are open (their rows in
+``signoff/pending``), and frozen, rebuilt, levels, faults and record are not
+applicable (record wrote the run's 18 figures to ``runs/signoff.csv``). DRC
+passes in every deck, and so do LVS, routing, antenna, parasitics, clocks,
+crossings, equivalence, the RTL comparison, gate simulation, power, IR and
+the function checks (mutants 26 of 30 and 18 of 20, survivors 6, 24, 26 and
+32, and 92 and 100 in control).
+
+=============  =======================================================================
+check          result on r87
+=============  =======================================================================
+slack          setup -0.324 ns at the slow corner in func, bist and tap
+               (``tag_q[51]`` to the clock gate of ``g_entry[2].g_byte[6]``), 137 of
+               18,358 endpoints, TNS -17.23 ns; hold passes (+0.031 ns)
+electrical     slow corner: 84 slew misses, almost all at macro inputs (worst
+               ``u_tag_w2`` A_DIN[30] 0.905 ns against 0.595 ns), 3 capacitance
+               misses (worst 315.7 fF against 300 fF); typical 8 and fast 7 slew
+               misses; ``port_buffers`` passes: 0 ports meet logic directly
+=============  =======================================================================
+
+The project's own checks on r87 (``make scan-chains own-checks own-check-ir``):
+scan-check, scan-shift (12 chains of 626 and 627 flops), netsim-xcheck (13
+control outputs, 0 unknown), netsim-svf (4,100 tck cycles, 48 TDO compares,
+0 mismatches), handoff (0 failures; the views in ``views/`` are now r87's,
+copied by ``make views``), the three TAP proofs, phys-slew, phys-holdarea
+(585 hold buffers, 0.94% of cell area), phys-tm2, phys-util and phys-ir
+(0.982% drop on VDD at 1.25 times the workload's 80.4 mW, 0.44% at scan
+shift) pass. The sign-off run took 1 hour 13 minutes.
+netsim-xcheck-tms fails as listed in ``signoff/pending``. phys-clock fails
+on a clk skew of 0.652 ns against 0.6 ns at the slow corner (insertion
+delay 1.966 to 2.618 ns; registers alone 0.569 ns; macro taps 0.149 to
+0.322 ns ahead of the registers' mean).
+
+Trial r88: the ECO stage with stronger drivers
+----------------------------------------------
+
+The ECO stage as committed after r87 also makes the driver of each net with
+an extracted slew or capacitance miss a buf_16 (a smaller buffer is
+replaced; any other cell would get a buf_16 beside it). It ran on r87's
+routed database in a work folder of its own, by the stage's own command on
+4 threads (56 min), not through ``make``, so no stage stamp stands for it
+and sign-off has not run on it:
+
+==================  =======================================================
+before              setup -0.229 ns (55 endpoints), hold 0.000 ns, slew 97,
+                    cap 9, fanout 32
+repair              21 ports buffered; 51 buffers made buf_16, 0 drivers
+                    given one; 214 new, 82 resized cells; 564 nets routed
+                    again, 0 violations
+after               setup -0.264 ns (110 endpoints, TNS -11.22 ns), hold
+                    0.000 ns, slew 22, cap 1, fanout 7
+==================  =======================================================
+
+Against r87's ECO stage it left 22 slew misses instead of 84 and setup
+-0.264 ns instead of -0.324 ns, but 7 fanout misses instead of 2; the
+fanout misses were not read.

@@ -303,5 +303,11 @@ r87    a7fedea, b91c339   final            -0.326    491     0         0        
                                                                                    route 43 min on 12 threads, 0
                                                                                    violations, 5.30 m; ECO stage: setup
                                                                                    -0.229 to -0.324, hold 0.000, slew 97 to
-                                                                                   84, cap 9 to 3; record r87
+                                                                                   84, cap 9 to 3; SIGNOFF OPEN (slack,
+                                                                                   electrical); record r87
+r88    a7fedea, 1ef94d7   ECO              -0.326    491     0         0           trial: the ECO stage with stronger
+                                                                                   drivers on r87's routed database (4
+                                                                                   threads, 56 min): setup -0.264, hold
+                                                                                   0.000, slew 22, cap 1, fanout 7; record
+                                                                                   r87
 =====  =================  ===============  ========  ======= ========  ==========  ===========================================

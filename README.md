@@ -10,33 +10,41 @@ production test reaches it through twelve scan chains, a March C- memory BIST an
 an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 133.33 MHz as one flat block with
 14 SRAM macros.
 
-![Final layout of run r69 (flow of commit a468cc9): the 14 SRAM macros on either side of the macro-free column, standard cells and fill between](runs/r69_final.png)
+![Final layout of run r87 (RTL of a7fedea, flow of b91c339 and b2a2c45): the 14 SRAM macros on either side of the macro-free column, standard cells and fill between](runs/r87_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit a4007da, with five
-later changes (see RTL freeze); every complete layout run below was made before
-the last three. The latest complete run, r69, took
-run r66's routed database (flow of commit a468cc9, record r64) through the ECO
-stage, the finishing stage and GDS into the complete sign-off run, every mode at
-the slow, typical and fast corners (record r69). It ended SIGNOFF FAIL.
-Routing, antenna, DRC (0 markers in every deck), LVS, crossings and clocks,
-which were open or failing at run r23, now pass, and so do IR, bench,
-coverage, equivalence, gate simulation, power and the mutant check. What
-fails:
+later changes (see RTL freeze). The latest complete run, r87, built the
+present RTL (a7fedea) with `make` from synthesis to GDS on the flow of commits
+b91c339 and b2a2c45 (synthesis and placement reused from r84, whose inputs are
+the same), and the complete sign-off run followed, every mode at the slow,
+typical and fast corners (record r87). It ended SIGNOFF OPEN: 27 checks pass,
+DRC (every deck), LVS, routing, antenna, parasitics, clocks, crossings,
+equivalence, gate simulation, power, IR and the function checks among them.
+Open, each with its row in `signoff/pending`:
 
-- slack: setup -1.375 ns at the slow corner in func, bist and tap
-  (`u_mbist.expect_stage2[0]` to `u_mbist.pass_flags[12]`), 563 of 18,387
-  endpoints; hold and recovery pass;
-- electrical: 248 pins over their slew limit and 55 over their capacitance at
-  the slow corner;
-- parasitics: one net (`net28135`) annotated only in part by the extraction,
-  which also stops the own checks `handoff`, `phys-clock`, `phys-slew` and
-  `phys-ir` before they read any timing, so the hand-off views of r69 are not
-  written;
-- record: r69's figures differed from those recorded at r23; `runs/signoff.csv`
-  now holds r69's.
+- slack: setup -0.324 ns at the slow corner in func, bist and tap
+  (`tag_q[51]` to a store-buffer byte clock gate, design review R36), 137 of
+  18,358 endpoints, TNS -17.23 ns; hold passes;
+- electrical: 84 slew misses at the slow corner, almost all at macro inputs
+  (worst 0.905 ns against 0.595 ns), and 3 capacitance misses; every port now
+  has a buffer.
 
-Each stands in `signoff/pending` with its figure. Two causes have been found
-since. The flow's estimates of wire load, on which every repair before the
+The project's own checks on r87: phys-clock fails on a clk skew of 0.652 ns
+against 0.6 ns, and netsim-xcheck-tms fails as listed; the others pass,
+handoff included, and `views/` now holds r87's views.
+
+The ECO stage at the head of `main` (commit 1ef94d7) also makes the drivers of
+nets with extracted slew or capacitance misses a buf_16. As trial r88 on r87's
+routed database, outside `make`, it left setup -0.264 ns, 22 slew, 1
+capacitance and 7 fanout misses; neither `make` nor sign-off has run it, so
+`make signoff` on this commit builds a final database that differs from r87's
+after the routing stage.
+
+The previous complete run, r69 (commit a468cc9, older RTL), ended SIGNOFF
+FAIL on slack (setup -1.375 ns), electrical (248 slew and 55 capacitance
+misses), parasitics (one net partly extracted) and record.
+
+Two causes of r69's misses were found after it. The flow's estimates of wire load, on which every repair before the
 final extraction worked, fell short of the extraction: summed over all signal
 nets, the placement estimate by 1.21 times and the global-route estimate of
 the nets over 200 fF by 1.54 times, mostly because the platform's values give
@@ -82,8 +90,7 @@ detail (r82, 1 h 27 min on 14 threads): 0 router violations and 0 antenna
 nets, 5.15 m of wire, and on its extraction at the slow corner setup -0.528
 ns (179 endpoints, TNS -51.25 ns), 78 slew and 15 capacitance misses, where
 r66's routed database read -1.754 ns on the same extraction. The ECO stage,
-the finishing stage and sign-off have not run on it, so the sign-off figures
-above are still r69's.
+the finishing stage and sign-off did not run on it.
 
 On the mended RTL of b645eca, run r83 on the same flow missed the gate by
 0.508 ns (-0.708 ns after both repairs), with the replay queue's clock-gate
@@ -98,11 +105,10 @@ its extraction at the slow corner setup -0.286 ns before the ECO and -0.315
 ns after it (74 endpoints, TNS -9.46 ns), hold -0.026 ns, 90 slew and 13
 capacitance misses. The worst path ends at a byte clock gate whose clock pin
 the tree reaches 1.06 ns before the launching tag capture register (design
-review R36). Sign-off ran on r85 in every check but DRC and the record
-(record r83), and `signoff/pending` now gives r85's figures. On r85 the own
-checks `phys-slew` and `phys-ir` pass, `phys-clock` fails on a clk skew of
-0.710 ns at the slow corner, and `handoff` has not run. The flow's own `make
-signoff` stops at the gate.
+review R36). Since b91c339 the tree's stage clocks each clock gate with little
+enable slack up to 0.1 ns later, within its registers' window and hold slack,
+and run r87 passed the gate at -0.176 ns (TNS -2.20 ns, hold +0.050 ns); see
+the top of this file for its sign-off.
 
 How the floorplan got here: r23 (commit 52e888a) routed on a global route
 that overflowed by 1,799 and ended with 2,075 router violations, 54 LVS shorts,
@@ -135,22 +141,22 @@ means the figure has not been measured.
 | BIST length | under 50,000 cycles | 10,290 | same, run tap_bist |
 | sweep overhead, nothing dirty | at most 264 cycles | 262 | same, run reloc |
 | RTL coverage, lines and branches | 90% each | 98.8% / 96.4% | sign-off's coverage check on a7fedea |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 (mutant 28 proved equivalent and replaced; the same on 6cff1eb and a7fedea); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea, 6cff1eb and a7fedea; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
-| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | clk 1.949 to 2.659 ns at the slow corner, skew 0.710 ns, fails (typical 0.474 ns); on r69 phys-clock stopped on the partly extracted net (sign-off's clocks check passes); a separate timing session on r69's slow SPEF, without derates: clk at the registers 2.22 to 2.80 ns and at the macros 2.08 to 2.69 ns, spread 0.72 ns; r23: slow corner clk 3.129 to 4.602 ns, skew 1.473 ns | trial r85 (RTL of a7fedea); r69, a468cc9; r23, 52e888a |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 18 of 20 in r87's sign-off run (survivors 6, 24, 26, 32; 92, 100) and earlier (mutant 28 proved equivalent and replaced; the same on 6cff1eb and a7fedea); other runs on unchanged inputs kept 28 as an undecided survivor (25 of 30), so the verdict varies (`tool:` row in `signoff/pending`); survivors argued equivalent in `tb/README.rst`, one (100) open | r87's sign-off, a7fedea; r69's sign-off, a468cc9; `signoff --only mutants` on 319c9ea, 6cff1eb and a7fedea; 25 of 30 on c8b87a7, f990a37, 095d5da, 0daee39 and 7b28f51 |
+| clock insertion delay and skew, every flop and macro pin | 3.0 ns, 0.6 ns | clk 1.966 to 2.618 ns at the slow corner, skew 0.652 ns, fails (registers alone 0.569 ns; macro taps 0.149 to 0.322 ns ahead of the registers' mean); trial r85: 0.710 ns; r23: 1.473 ns | r87 (RTL of a7fedea); trial r85; r23, 52e888a |
 | macro clock taps ahead of the registers | about 0.3 ns | 0.42 ns early to 0.33 ns late against the registers' mean (slow, routed); 0.30 early to 0.04 late on estimated parasitics after the tree | r23, 52e888a |
-| hold buffers | under 10% of cell area | 516 cells, 8,421 um2, 0.82% | r69, a468cc9 |
-| static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 1.013% (VDD) at 1.25 times the workload, 0.44% at scan shift (trial r85); earlier: sign-off ir passes; own: 0.89% (VSS) at 1.25 times the workload's 83.2 mW, 0.35% at scan shift | trial r85 (RTL of a7fedea); r23, 52e888a |
-| TopMetal2 in the block | none | none | r69, a468cc9 |
-| global-route overflow | none | 0 after 7 and 8 rounds (6.27 and 6.28 m) on the RTL of b645eca and a7fedea (r83, trial r84); 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 7 rounds (6.13 m) with ABC's delay mapping; 0 after 78 of 100 rounds (6.95 m) with its area mapping | r83 and r84 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
-| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the RTL of a7fedea: setup -0.222 ns (TNS -4.30 ns), hold +0.050 ns, gate missed by 0.022 ns (trial r84); on that of b645eca: -0.708 ns (r83); on older RTL: on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), r74 was stopped before the gate's own reading; with ABC's delay mapping and the clock loads by channel: setup -0.275 ns (TNS -17.81 ns), hold +0.051 ns after the second repair, so the gate is missed by 0.075 ns | r84 and r83 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
-| detailed-route violations | none | 0 after r85's detailed route and after its ECO route (238 nets), 0 antenna nets (trial r85, a7fedea's RTL); 0 after the detailed route and its three antenna repairs (r66); 0 after the ECO's route of 588 changed nets and its two antenna repairs, and sign-off's routing, antenna and LVS checks pass (r69); r23: 2,075 (2,149 sign-off markers, 456 shorts) | r85; r66, 73027ef; r69, a468cc9; r23, 52e888a |
-| sign-off, every mode and corner | SIGNOFF PASS | trial r85 (RTL of a7fedea, past the flow's gate by hand), in part: setup -0.315 ns at the slow corner (74 endpoints), hold -0.026 ns (2 endpoints), 90 slew and 13 capacitance misses, every net annotated; size, structure, crossings, placement, macros, grid, routing, antenna, clocks, the constraint checks, LVS, equivalence, the RTL comparison, gate simulation, power and IR pass; DRC and the record not run (record r83). Complete run: FAIL: parasitics (one net partly extracted) and record fail outside the pending list; slack (setup -1.375 ns, slow) and electrical (248 slew, 55 capacitance misses, slow) open; routing, antenna, DRC, LVS, crossings, clocks, IR and the function checks pass; r23: SIGNOFF FAIL with 20 checks passing | r85, a7fedea's RTL on the flow of 49b40fa; r69, a468cc9; r23, 52e888a |
-| scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 627 and 628 flops; 0 unknown control outputs; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch) | r69, a468cc9 |
+| hold buffers | under 10% of cell area | 585 cells, 9,553 um2, 0.94% | r87 (RTL of a7fedea) |
+| static IR drop, fed only at the ten taps of each rail | 1.6% at the workload (sign-off); 2% at 1.25 times the higher of workload and scan shift (own) | sign-off ir passes; own: 0.982% (VDD) at 1.25 times the workload's 80.4 mW, 0.44% at scan shift; trial r85: 1.013% | r87 (RTL of a7fedea); trial r85 |
+| TopMetal2 in the block | none | none | r87 (RTL of a7fedea) |
+| global-route overflow | none | 0 on r87's tree (6.30 m, 6.32 m after the stage's repair); 0 after 7 and 8 rounds (6.27 and 6.28 m) on the RTL of b645eca and a7fedea (r83, trial r84); 0 after the tree (6.53 m of wire); r62, before the north channels grew: 583 (7.04 m); on fitted wire loads 0 after 7 rounds (6.13 m) with ABC's delay mapping; 0 after 78 of 100 rounds (6.95 m) with its area mapping | r87 (3 threads), b91c339; r83 and r84 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r62, 1a2cda1; trial r73, e4e4a1c; r74 (the same route), 233d2b9 |
+| setup and hold on the global routes, after repair | the flow's gate before detailed routing: within 0.2 ns | on the RTL of a7fedea with the clock gates padded: setup -0.176 ns (TNS -2.20 ns), hold +0.050 ns, gate passed (r87); without: setup -0.222 ns (TNS -4.30 ns), hold +0.050 ns, gate missed by 0.022 ns (trial r84); on that of b645eca: -0.708 ns (r83); on older RTL: on the platform's wire RC: setup -0.053 ns (TNS -0.18 ns), hold -0.161 ns, gate passed; r65 (9% and 22%): setup -0.312 ns, stopped; on fitted wire RC: the tree's repair ended at -1.920 ns (r70) and +0.052 ns (r71); the stage's repair on r71's global routes ended at -1.774 ns (437 endpoints, TNS -406.6 ns), r74 was stopped before the gate's own reading; with ABC's delay mapping and the clock loads by channel: setup -0.275 ns (TNS -17.81 ns), hold +0.051 ns after the second repair, so the gate is missed by 0.075 ns | r87 (3 threads), b91c339; r84 and r83 (3 threads), 49b40fa; r81 (3 threads), 49b40fa; r66 (3 threads), 73027ef; r70, d0acb19; r71, 020b4a9; r74, 233d2b9 |
+| detailed-route violations | none | 0 after r87's detailed route (5.30 m, 43 min on 12 threads) and after its ECO route (465 nets), 0 antenna nets, and sign-off's routing, antenna, DRC and LVS checks pass; r23: 2,075 | r87 (RTL of a7fedea); r23, 52e888a |
+| sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack (setup -0.324 ns, 137 endpoints; hold passes) and electrical (84 slew and 3 capacitance misses at the slow corner) open; earlier: r69 SIGNOFF FAIL (setup -1.375 ns), r23 SIGNOFF FAIL | r87 (RTL of a7fedea, flow of b91c339 and b2a2c45); r69, a468cc9; r23, 52e888a |
+| scan shift, four-state check, SVF BIST replay on the final netlist | pass | pass (12 chains of 626 and 627 flops; 0 unknown control outputs after reset by trst_n; SVF replay of 4,100 tck cycles and 48 TDO compares without mismatch); the reset by TMS alone fails (`signoff/pending`) | r87 (RTL of a7fedea) |
 
 `runs/runs.rst` has the table of flow runs and a record of each run that decided
 something. The bench and coverage figures come from sign-off's function checks
 on commit a7fedea, and the rest from the
-runs named in each row (r69 for the routed, final design; r23 where r69 gave
+runs named in each row (r87 for the routed, final design; r23 where r87 gave
 no figure).
 
 ## What is needed
@@ -179,9 +185,10 @@ stage (3 hours 12 of them in its route) and 8 minutes for the finishing
 stages (r66 to the detailed route, r69 from the ECO on); r69's sign-off run
 took 2 hours 36 minutes more, most of it in two DRC decks. On the present floorplan and
 flow the stages are shorter: run r83 took 1 hour 11 minutes from synthesis to
-the gate on 3 threads, and trial r85's detailed route with its antenna repairs
-48 minutes on 12 threads, its ECO stage 20 minutes and its finishing stages
-about 3 minutes. Since a run does
+the gate on 3 threads; run r87 took 24 minutes for the tree and 13 for the
+global route on 3 threads, 43 for the detailed route and 37 for the ECO stage
+on 12 threads, and 3 for the finishing stages; its sign-off run took 1 hour 13
+minutes on 10 threads. Since a run does
 not fit in one working session, every stage keeps its result, and the ECO
 stage also writes a database after its repair, its route and each antenna
 round, from which a second `make eco` on the same inputs goes on (record
@@ -225,12 +232,12 @@ each fails when it cannot run, and each was seen to fail on the bad inputs of
 | `phys-tm2`, `phys-util` | no TopMetal2 in the GDS; starting utilization 53% |
 | `handoff` | every hand-off view rebuilt from the final database, present and not empty; pins on the specification's edges, five supply taps per rail on each of the north and south edges, obstructions up to TopMetal1; corners in order; the budgets of the specification in each mode's SDC; 12 chains; the SVF replayed on the hand-off netlist (bad inputs: `make handoff-selftest`) |
 
-One item of `signoff` is open as the command's own: its mutant check gives
+A weakness of `signoff`'s mutant check stays listed here: it has given
 different verdicts on unchanged inputs. It kept mutant 28 as an undecided
 survivor in four runs (25 of 30) and proved it equivalent in the landing check
-of 3203bb7 (26 of 30), so the verdict turns on whether that proof ends in time
-(`tool:` row in `signoff/pending`). In its
-place stand the written argument that the mutant changes no output and its
+of 3203bb7 (26 of 30), so the verdict turns on whether that proof ends in time.
+On r87 it caught 26 of 30, and its `tool:` row in `signoff/pending` stays,
+which the check accepts. Beside it stand the written argument that the mutant changes no output and its
 replay on the bench, where all 11 runs pass (`tb/README.rst`, Mutants).
 
 ## RTL freeze
@@ -259,7 +266,7 @@ decision.
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the specification, the interface specification, integration notes, the design review and the protocol models |
 | `runs/` | the table of flow runs, their records and pictures |
-| `views/` | hand-off views of run r23: LEF abstract, Liberty per corner (written with the mission-mode SDC), scan chain definition; the GDS, final netlist and SPEF are rebuilt by `make signoff` under `build/flow/results` and not committed |
+| `views/` | hand-off views of run r87, copied by `make views` from the checked hand-off: LEF abstract, Liberty per corner (written with the mission-mode SDC) and for scan shift at the slow and fast corners, scan chain definition; the GDS, final netlist and SPEF are rebuilt by `make signoff` under `build/flow/results` and not committed |
 | `svf/` | the BIST sequence for the chip's TAP chain and its generator |
 | `scripts/` | the floorplan check and the project's own scan, netlist and physical checks, and the timing-view writer |
 | `formal/` | the proofs of the TAP reset by TMS alone |
